@@ -1,0 +1,94 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, each time by readers who had no part in it and worked concrete cases through the plan. Rows R1 to R11 come from the first review and rows S1 to S5 from the second. Each row gives the failing case in short, its severity, the fix now in the specification, and the test or run that covers it. Bench runs are named by their plusargs, and the protocol models are described in the chapter on model checking.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A window counted in bytes admits 29 waiting 9-beat segments that fill 58 stripes, so the expected segment can never enter and the engine stops behind a refused head. A tunnel frame of about 50 beats also exceeds a 6-stripe reserve.
+     - high
+     - The window is counted in stripes (ceil(L / 8) + 1 per waiting segment, at most 56), the reserve is one entry and 8 stripes, and a head is admitted or refused before the crossbar grants the slice input.
+     - segment protocol model; bench run test=window (20 waiting 17-beat and 30 waiting 9-beat segments)
+   * - R2
+     - With every segment starting in bank 0, segments of 1 mod 8 beats meet the read of the previous tail at each boundary, which gives 244.8 Gb/s for 9-beat segments and 136 Gb/s for 1-beat segments.
+     - high
+     - Each segment starts in the bank after the last beat written, and the write port takes whichever of the held and incoming beats is not in the read bank.
+     - bench runs test=workload and test=order (back-to-back 1-, 9-, 10-, 17-, 33- and 34-beat segments in and out of order)
+   * - R3
+     - A two-cycle tvalid gap inside a 48-beat segment that is cut through lets the read of beat 21 come before its write, and stale payload reaches the MAC in a well-framed packet.
+     - high
+     - Each tracker entry counts its written beats and a read waits for its beat. The engine rule and the gap at the MAC are stated.
+     - bench run test=gaps, which checks every payload byte
+   * - R4
+     - Sends N and N + 2 of one connection with send D between them repeat N's last sequence number when the state is read at send start, and a register write between send start and the first head is lost.
+     - high
+     - The state is read once per head at a fixed stage, the previous head's write-back is forwarded, and a register write takes a head's slot and takes part in forwarding.
+     - carry pipeline model; bench run test=state
+   * - R5
+     - Three table accesses per send limit one-segment sends of 256 bytes to 181 Gb/s per slice.
+     - medium
+     - The specification states the bound (12 beats per send on average for full rate), and the next send of each slice is prefetched.
+     - bench runs test=workload and test=posts
+   * - R6
+     - With rst_n held, an AXI4-Lite write to connection state is either accepted and lost or held for the whole reset.
+     - high
+     - The AXI4-Lite ready outputs are low while either domain is in reset.
+     - bench run test=core_reset
+   * - R7
+     - scan_en and test_mode registered at the top and in each slice reach the slices two edges late, so capture finds scan_en high and a shifted 0 closes the clock gates.
+     - high
+     - scan_en, test_mode and the scan ports are not registered and stay out of the chains. scan_en and test_mode drive buffer trees.
+     - scan shift simulation through every chain; sign-off timing in the shift and capture modes
+   * - R8
+     - A repeated segment of a send that has left waits in the tracker and, when the send id is reused, leaves with the new send's sequence number and a valid checksum.
+     - high
+     - Late, out-of-range and duplicate segments of the current or prefetched send are dropped at admission with a status bit and a count. Segments of a completed send are forbidden, and the specification states which of them are detected.
+     - bench run test=drops
+   * - R9
+     - One 8:1 read select at mid-row needs about 1,380 wires through a cut of about 966 tracks, so global routing overflows.
+     - high
+     - The select is a chain in which each mirrored pair selects in its own channel, channel widths come from track counts, and pins escape over the macros on M5 and M6.
+     - slice global routing with no overflow; placed slack of the read path
+   * - R10
+     - The cells setting of 54,000 and 32,000 is twice the estimate.
+     - medium
+     - No change. The setting is a ceiling, and the size is held by the sizing parameter and the placed-cell count of each level.
+     - placed-cell count of each level in the run table
+   * - R11
+     - The locked functional budget named rst_n, which is an asynchronous input.
+     - medium
+     - rst_n was removed from that entry. Both resets are asynchronous inputs with a bounded delay.
+     - sdc and constrained checks at both levels
+   * - S1
+     - One partial sum over all headers and the payload cannot give both checksums: a payload word that changes by one moves the IPv4 checksum, and a TTL change moves the TCP checksum.
+     - high
+     - tuser carries two sums, one over the IPv4 header and one over the pseudo-header length and protocol, the TCP header and the payload. The seed covers the pseudo-header addresses.
+     - every bench run checks both checksums as a receiver does
+   * - S2
+     - A post linked behind a tail that has already been fetched is never started, and a post that writes the link of a retired and reused slot overwrites another port's descriptor.
+     - high
+     - A post is linked only behind a send that has not been fetched. A fetch of the tail marks the port's list empty at issue, so the next post becomes the next send to fetch.
+     - bench run test=posts
+   * - S3
+     - An offer of each head to the slice before the grant costs a round trip of at least two cycles per segment, which gives at most 261 Gb/s with 48-beat frames.
+     - high
+     - Each slice's credits and a copy of its expected key are kept beside its arbiter in tso_top, so admission needs no round trip.
+     - bench run test=workload
+   * - S4
+     - A connection-state read accepted before rst_n is asserted alone never gets its response, and a ready output that is registered late accepts one more access during the reset.
+     - high
+     - The ready outputs fall before the core reset takes effect, and an access in flight that waits for the core domain completes with SLVERR.
+     - bench run test=core_reset
+   * - S5
+     - An asynchronously asserted reset output feeds synchronous reset logic and can reach the address bits of a pending request before its valid bit, so the running domain sees a false write.
+     - high
+     - Both edges of each reset pass through the two synchronizer stages, with no asynchronous clear.
+     - bench runs test=core_reset and test=axil_reset; sign-off crossings check

@@ -1,0 +1,134 @@
+Plan
+====
+
+Splugen-TSO is the transmit segmentation ordering unit of an 800G DPU. Four TCP segmentation engines split large sends into segments and deliver them out of order on 256-bit AXI4-Stream inputs. The unit restores the order of each send, stamps every segment head with its connection's sequence number, IPv4 identification and both checksums, and passes the segments to four 200GbE MACs. The transmit scheduler posts a descriptor for each send and receives a completion when the send's last segment has left for its MAC. The ports, registers and rules that are seen from outside are specified in the chapter Interface.
+
+The block is built in ASAP7 and closed at 1.0625 GHz (941.176 ps) in its base revision. A later revision raises the core clock by 3.5% to 1.1 GHz (909.091 ps) by timing ECO rounds on the routed database, with the RTL frozen, so the RTL is pipelined for 909 ps from the start.
+
+Levels
+------
+
+The design has two hardened levels. tso_slice is laid out once and placed four times in tso_top.
+
+=========  =========================  ===============================================================  ===================  ===========================
+Level      Instances                  Contents                                                         Own cells (plan)     Macros
+=========  =========================  ===============================================================  ===================  ===========================
+tso_top    1                          engine inputs, 4x4 crossbar with admission, send-descriptor       16,000               2 fakeram7_2048x39
+                                      table, completions, AXI4-Lite register file, status, clock gate,
+                                      reset synchronizers
+tso_slice  4 (u_slice0 to u_slice3)   ingress, reorder tracker, payload buffer, connection state and    27,000 each          8 fakeram7_64x256,
+                                      carry, checksum update and stamp, egress                                               4 fakeregfile_128x64
+=========  =========================  ===============================================================  ===================  ===========================
+
+That is about 124,000 placed cells and 50 macros. The tracker size TRACKER_ENTRIES (32 planned, 16 to 48 accepted) is the sizing parameter, in the package tso_pkg.
+
+Data path
+---------
+
+A segment crosses the unit in these stages, each one register deep unless stated.
+
+=======================  ==========  ====================================================================
+Stage                    Level       Work
+=======================  ==========  ====================================================================
+engine input             tso_top     two-entry skid buffer at the west edge, tready from a register
+crossbar                 tso_top     per slice, round-robin among admitted heads, held for a segment, 4:1 select
+crossbar output          tso_top     register beside each slice, and a second one on the path to u_slice0
+I0                       tso_slice   input register, head decode, drop rules, stripe allocation
+I1                       tso_slice   bank write through the one-beat write holding register
+T                        tso_slice   tracker insert, expected-key match, read issue
+R0, R1                   tso_slice   buffer read, pair select in each pair's channel, chained merge into a register
+S                        tso_slice   carry (select between forwarded and macro state, 32-bit add), then the stamp of both checksums and the fields
+E                        tso_slice   egress skid buffer and the MAC output register
+=======================  ==========  ====================================================================
+
+Admission is decided in tso_top from credits. Each slice returns one entry and ceil(L / 8) + 1 stripes when a segment of L beats is dropped or has been read out of the buffer, and reports its expected key. The crossbar debits the same amounts at the grant, so the slice input needs no ready and no round trip is spent on a segment boundary.
+
+The payload buffer of a slice is 64 stripes of 8 beats, one address across all eight macros. A segment starts in the bank after the last beat written, and beat k lies in bank (start + k) mod 8 of the segment's stripes in turn. Written beats therefore rotate through the banks without a break, and a read and a write never need the same bank in two consecutive cycles. When the incoming beat and the held beat both wait for the write port, the one that is not in the bank being read is written.
+
+The connection state is read once for every head, with the read address one cycle ahead of the carry, so that the only write-back still in flight is the previous head's. The carry selects the forwarded state of that head, or of a register write, when the connection matches, and otherwise the macro's read data. It then adds the payload length in the same cycle, so heads of one connection are stamped back to back.
+
+Clocks, resets and modes
+------------------------
+
+=========  =====================================  ===================================  ===================================================
+Clock      Source                                 Period                               Notes
+=========  =====================================  ===================================  ===================================================
+core_clk   port clk, mode func                    941.176 ps, 909.091 ps after the ECO every slice port is on this clock
+axil_clk   clock gate u_axil_clock_gate on clk    two core periods                     enable s_axil_aclken, test enable test_mode
+scan_clk   port clk, modes shift and capture      10 ns
+=========  =====================================  ===================================  ===================================================
+
+There are no asynchronous clocks. Paths between core_clk and axil_clk are synchronous and are timed over one core period, because the AXI4-Lite master and the register file share the phase that s_axil_aclken gives.
+
+=========  =======  ==========  ==========
+Mode       scan_en  test_mode   clk
+=========  =======  ==========  ==========
+func       0        0           core_clk
+shift      1        1           scan_clk
+capture    0        1           scan_clk
+=========  =======  ==========  ==========
+
+Both resets enter tso_top and pass through a two-stage synchronizer on their own clock, both edges, with no asynchronous clear. Every other register has a synchronous reset, because the ASAP7 scan flip-flops have none. The core reset is registered once more in the top and again at each slice, and the AXI4-Lite domain lowers its ready outputs from the core reset request onwards, so that no AXI4-Lite access is accepted while the logic behind it is in reset.
+
+Timing budgets
+--------------
+
+Every mode is closed at SS (0.63 V, 100 C) for setup and at SS and FF for hold, with 30 ps setup and 10 ps hold uncertainty and 5% OCV on cells and nets. The macros have only a typical view, so they carry a 10% derate, and every figure that rests on them is an estimate.
+
+The port budgets of tso_top are shares of the period of the clock that times the port, counted from the mean clock arrival at the port registers.
+
+=====================  ======  ==================  =============================
+Interface              Share   External at 941 ps  Left inside at 909 ps
+=====================  ======  ==================  =============================
+engines (s_engN_)      40%     376 ps              545 ps
+descriptor post        50%     471 ps              455 ps
+completion             50%     471 ps              455 ps
+AXI4-Lite              50%     941 ps of axil_clk  909 ps of axil_clk
+MAC (m_macN_)          45%     424 ps              500 ps
+scan and test_mode     40%     4 ns in test modes  not critical
+=====================  ======  ==================  =============================
+
+Every port of either level is registered next to its pin, except the clock, the resets, s_axil_aclken and the scan ports, so the time left inside covers one register's clock-to-output or setup and the wire to the pin.
+
+Inside a slice, the known critical paths are the carry loop through the state macros' read data and the forward select (about 240 ps of macro clock-to-output with derate, a 4:1 macro select, the forward select and a 32-bit add), the pair select and chained merge of the buffer read, and the tracker match into the read address. Each of these has a register stage of its own in the table above.
+
+Floorplan
+---------
+
+The block is a rectangle 1.3 times as wide as it is tall. The first estimate is a die of 520 x 400 um, redone from the placed slice outline and the top's synthesized area.
+
+The four slices, about 380 x 90 um each, are stacked on the east edge with 10 um channels, u_slice0 at the south. A strip of about 6 um at the east edge holds the MAC port buffers. The keep-out for the process and thermal monitor is the south-west corner, a fifth of the die width by a quarter of its height (104 x 100 um at the first estimate). It takes no cells and no signal wires below M6. The top's region west of the slices, about 134 um wide, holds the engine input registers along the west edge above the keep-out, the crossbar beside the slices' west edges, and the two descriptor macros and the register file in the north, under their pins. The wires to u_slice0 run through the 30 um strip between the keep-out and the slices, or over the keep-out on M6 and M7.
+
+Pin counts by edge
+~~~~~~~~~~~~~~~~~~
+
+===========  ==========================================================  =======
+Edge         Ports                                                       Pins
+===========  ==========================================================  =======
+top, west    four engines of 381 signals                                 1,524
+top, east    four MAC streams of 291 signals                             1,164
+top, north   clk, rst_n, post (98), completion (34), AXI4-Lite (108),    484
+             scan_en, test_mode, scan_in and scan_out (240)
+slice, west  in_ (406 with credits and expected key), send_ (64),        668
+             done_ (1), cfg_ (145), clk, rst_n and scan (52)
+slice, east  mac_ (291)                                                  291
+===========  ==========================================================  =======
+
+The west edge of the top has 300 um above the keep-out, which is 6,250 M4 tracks at 48 nm, so the engine pins take about one track in four on M4 and M6. The west edge of a slice has 90 um, or 1,875 M4 tracks, for 668 pins.
+
+Inside a slice
+~~~~~~~~~~~~~~
+
+Data flows west to east. The eight payload macros (33.25 x 46.8 um) form one row of four mirrored pairs, MY beside R0, so that each pair shares one pin channel between the two pin edges. Each macro has 521 signal pins on its west edge on M4. The pair select sits in the pair's channel, and the four pair outputs merge along the row onto one 256-bit read bus that runs east to the R1 register. The ingress and the tracker sit at the west end, the band beside the macro row carries the write data and the read bus, and the state macros, carry, stamp and egress sit at the east end beside the MAC pins. Slices route on M1 to M6, and the top crosses the slices only on M7.
+
+Slice utilization is the area of the standard cells (taps included, fill and decap excluded) and the macros over the slice core area, 52% within 2 points on the routed slice. The eight payload macros take 12,449 um2 and the four state macros 1,124 um2, together about 40% of a 380 x 90 um slice. The remaining 12% of the core at 52% holds the cells, which leaves the free area at about a fifth cell density for the pin escape and the 256-bit buses.
+
+Power
+-----
+
+Both levels have VDD and VSS only. The slice grid ends in M6 straps, which are its power pins, and the top joins them from M7 straps, which feed the top from the chip above. The static drop limit of 3% per rail (18.9 mV at 0.63 V) is shared as 2% in the slice and 1% in the top, because the two drops add. The drop assumes 2.5 mW for each 64x256 macro, 1.2 mW for each 128x64 macro and 1.5 mW for each 2048x39 macro.
+
+Scan and test
+-------------
+
+Scan chains hold at most 400 flip-flops and stay inside their level. Each slice brings its SLICE_CHAINS chains to its own scan ports, and the top adds TOP_CHAINS chains of its own, so scan_in and scan_out of tso_top have one bit per chain. Clock gates are ICG cells with test_mode on their test enable. The scan flip-flops are SDFH cells, whose output is inverted, so the chains invert.
