@@ -24,7 +24,7 @@ equiv_reference = gatesyn ref --top $(1) $(foreach port,$(2),--remove-port $(por
 	$(foreach lib,$(4),--lib $(lib)) -o $(5) --findings $(5).found $(3)
 # $(call equiv_job,TOP,REFERENCE,NETLIST,LIBS,CONSTANTS,REMOVED_PORTS,HINTS,BUDGET_S,JOB), paths of
 # reference and netlist relative to the job's folder
-equiv_job = python3 $(TOOLS_DIR)/eqcheck_job.py --top $(1) --reference $(2) --netlist $(3) \
+equiv_job = python3 $(TOOLS_DIR)/equivalence_job.py --top $(1) --reference $(2) --netlist $(3) \
 	--libs "$(4)" --constants "$(5)" --remove-ports "$(6)" --hints "$(7)" --budget $(8) -o $(9)
 # $(call equiv_run,FOLDER,JOB,LOG), run inside FOLDER, which holds the inputs one folder below
 equiv_run = cd $(1) && eqcheck --config $(2) > $(3) 2>&1
