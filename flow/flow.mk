@@ -1,0 +1,160 @@
+include tools/tools.mk
+
+# kit views
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+ASAP7_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+ASAP7_TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+asap7_libs = $(foreach vt,$(2),$(foreach kind,AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib,$(ASAP7_LIB_DIR)/asap7sc7p5t_$(kind)))
+asap7_lefs = $(foreach vt,$(1),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef)
+asap7_macro_libs = $(foreach macro,$(1),$(ASAP7_LIB_DIR)/$(macro).lib)
+asap7_macro_lefs = $(foreach macro,$(1),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# slice design
+SLICE_DIR ?= build/tso_slice
+SLICE_SCRIPTS = flow/tso_slice
+SLICE_DESIGN = designs/tso_slice.json
+ifndef SLICE_RTL
+SLICE_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SLICE_DESIGN))
+endif
+SLICE_MACROS = fakeram7_64x256 fakeregfile_128x64
+SLICE_VT ?= RVT LVT
+SLICE_SDC = constraints/tso_slice/func.sdc
+SLICE_LEFS = $(ASAP7_TECH_LEF) $(call asap7_lefs,$(SLICE_VT)) $(call asap7_macro_lefs,$(SLICE_MACROS))
+
+# synthesis settings
+# Plain flops are limited to those with a scan twin, and scan flops come in after synthesis.
+SLICE_DONT_USE_SYNTH = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASR* DHL* DLL* \
+	ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+SLICE_CLOCK_GATE = ICGx1_ASAP7_75t_R
+SLICE_CLOCK_GATE_MIN_BITS = 8
+
+# layout settings
+SLICE_DONT_USE_PNR = *x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* DHL* DLL* ICG*DC*
+SLICE_UTILIZATION = 52
+SLICE_CELL_GROWTH = 1.12
+SLICE_HEIGHT = 90
+SLICE_CORE_MARGIN = 1.08
+SLICE_CHANNEL_TRACK_SHARE = 0.5
+SLICE_MACRO_HALO = 1.0
+SLICE_WEST_LEAST = 20
+SLICE_BACK_CELLS = u_stamp_pipe.*
+SLICE_WEST_PINS = in_* send_* cfg_* done_* scan_* test_mode clk rst_n
+SLICE_EAST_PINS = mac_*
+SLICE_PLACE_DENSITY = 0.6
+SLICE_MAX_LAYER = M6
+SCAN_CHAIN_LIMIT = 400
+
+$(SLICE_DIR)/%: export DESIGN_NAME = tso_slice
+$(SLICE_DIR)/%: export PLATFORM_DIR := $(PLATFORM_DIR)
+$(SLICE_DIR)/%: export LIB_FILES = $(call asap7_libs,SS,$(SLICE_VT))
+$(SLICE_DIR)/%: export LIB_FILES_SLOW = $(call asap7_libs,SS,$(SLICE_VT))
+$(SLICE_DIR)/%: export LIB_FILES_FAST = $(call asap7_libs,FF,$(SLICE_VT))
+$(SLICE_DIR)/%: export MACRO_LIB_FILES = $(call asap7_macro_libs,$(SLICE_MACROS))
+$(SLICE_DIR)/%: export TECH_LEF = $(ASAP7_TECH_LEF)
+$(SLICE_DIR)/%: export SC_LEFS = $(call asap7_lefs,$(SLICE_VT))
+$(SLICE_DIR)/%: export MACRO_LEFS = $(call asap7_macro_lefs,$(SLICE_MACROS))
+$(SLICE_DIR)/%: export LEF_FILES = $(SLICE_LEFS)
+$(SLICE_DIR)/%: export SDC_FILE = $(SLICE_SDC)
+$(SLICE_DIR)/%: export VERILOG_FILES = $(filter-out rtl/macros/%,$(SLICE_RTL))
+$(SLICE_DIR)/%: export DONT_USE_CELLS = $(SLICE_DONT_USE_SYNTH)
+$(SLICE_DIR)/%: export CLOCK_GATE_CELL = $(SLICE_CLOCK_GATE)
+$(SLICE_DIR)/%: export CLOCK_GATE_MIN_BITS = $(SLICE_CLOCK_GATE_MIN_BITS)
+$(SLICE_DIR)/%: export SYNTH_RESULTS = $(SLICE_DIR)/synth
+$(SLICE_DIR)/%: export SYNTH_REPORTS = $(SLICE_DIR)/reports/synth
+$(SLICE_DIR)/%: export PNR_DONT_USE = $(SLICE_DONT_USE_PNR)
+$(SLICE_DIR)/%: export TAP_CELL = TAPCELL_ASAP7_75t_R
+$(SLICE_DIR)/%: export TAP_DISTANCE = 25
+$(SLICE_DIR)/%: export SLICE_UTILIZATION := $(SLICE_UTILIZATION)
+$(SLICE_DIR)/%: export SLICE_CELL_GROWTH := $(SLICE_CELL_GROWTH)
+$(SLICE_DIR)/%: export SLICE_HEIGHT := $(SLICE_HEIGHT)
+$(SLICE_DIR)/%: export SLICE_CORE_MARGIN := $(SLICE_CORE_MARGIN)
+$(SLICE_DIR)/%: export SLICE_CHANNEL_TRACK_SHARE := $(SLICE_CHANNEL_TRACK_SHARE)
+$(SLICE_DIR)/%: export SLICE_MACRO_HALO := $(SLICE_MACRO_HALO)
+$(SLICE_DIR)/%: export SLICE_WEST_LEAST := $(SLICE_WEST_LEAST)
+$(SLICE_DIR)/%: export SLICE_BACK_CELLS := $(SLICE_BACK_CELLS)
+$(SLICE_DIR)/%: export SLICE_WEST_PINS := $(SLICE_WEST_PINS)
+$(SLICE_DIR)/%: export SLICE_EAST_PINS := $(SLICE_EAST_PINS)
+$(SLICE_DIR)/%: export PLACE_DENSITY = $(SLICE_PLACE_DENSITY)
+$(SLICE_DIR)/%: export MIN_ROUTING_LAYER = M2
+$(SLICE_DIR)/%: export MAX_ROUTING_LAYER = $(SLICE_MAX_LAYER)
+$(SLICE_DIR)/%: export SCAN_CHAIN_LIMIT := $(SCAN_CHAIN_LIMIT)
+$(SLICE_DIR)/%: export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R
+
+# stages
+slice_stage = STAGE_IN=$(1) STAGE_OUT=$(2) $(call run_layout,$(3),$(basename $(2)).log)
+
+$(SLICE_DIR)/synth/synth.v: $(SLICE_RTL) $(SLICE_SDC) constraints/tso_slice/interface.sdc tools/synth.tcl
+	mkdir -p $(SLICE_DIR)/synth $(SLICE_DIR)/reports/synth
+	$(call synthesize,$(SLICE_DIR)/synth/synth.log)
+
+$(SLICE_DIR)/2_scan.odb: $(SLICE_DIR)/synth/synth.v $(SLICE_SCRIPTS)/scan_swap.tcl $(SLICE_SCRIPTS)/setup.tcl
+	$(call slice_stage,$<,$@,$(SLICE_SCRIPTS)/scan_swap.tcl)
+
+$(SLICE_DIR)/3_floorplan.odb: $(SLICE_DIR)/2_scan.odb $(SLICE_SCRIPTS)/floorplan.tcl
+	$(call slice_stage,$<,$@,$(SLICE_SCRIPTS)/floorplan.tcl)
+
+$(SLICE_DIR)/4_pdn.odb: $(SLICE_DIR)/3_floorplan.odb $(SLICE_SCRIPTS)/pdn.tcl
+	$(call slice_stage,$<,$@,$(SLICE_SCRIPTS)/pdn.tcl)
+
+$(SLICE_DIR)/5_1_global.odb: $(SLICE_DIR)/4_pdn.odb $(SLICE_SCRIPTS)/place_global.tcl
+	$(call slice_stage,$<,$@,$(SLICE_SCRIPTS)/place_global.tcl)
+
+$(SLICE_DIR)/5_2_stitch.odb: $(SLICE_DIR)/5_1_global.odb $(SLICE_SCRIPTS)/scan_stitch.tcl
+	$(call slice_stage,$<,$@,$(SLICE_SCRIPTS)/scan_stitch.tcl)
+
+$(SLICE_DIR)/5_3_place.odb: $(SLICE_DIR)/5_2_stitch.odb $(SLICE_SCRIPTS)/place_detail.tcl
+	$(call slice_stage,$<,$@,$(SLICE_SCRIPTS)/place_detail.tcl)
+
+.PHONY: slice-synth slice-scan slice-floorplan slice-pdn slice-place slice-picture slice-check slice-check-bad
+slice-synth: $(SLICE_DIR)/synth/synth.v
+slice-scan: $(SLICE_DIR)/2_scan.odb
+slice-floorplan: $(SLICE_DIR)/3_floorplan.odb
+slice-pdn: $(SLICE_DIR)/4_pdn.odb
+slice-place: $(SLICE_DIR)/5_3_place.odb
+slice-picture: $(SLICE_DIR)/placed.png
+
+# floorplan and scan targets of the placed slice
+slice_check = python3 scripts/check_layout.py --lef $(SLICE_LEFS) --utilization $(SLICE_UTILIZATION) \
+	--chain-limit $(SCAN_CHAIN_LIMIT) --max-layer $(SLICE_MAX_LAYER) \
+	--side "west:$(subst $(space),$(comma),$(SLICE_WEST_PINS))" --side "east:$(subst $(space),$(comma),$(SLICE_EAST_PINS))"
+space := $(subst ,, )
+comma := ,
+slice-check: $(SLICE_DIR)/5_3_place.odb
+	$(slice_check) --stage placed $(SLICE_DIR)/placed.def
+
+# The hand-written bad layout must fail every check, the top's keep-out included.
+slice-check-bad:
+	mkdir -p $(SLICE_DIR)
+	! $(slice_check) --keepout 0.2 0.25 tests/cases/check_layout_bad.def > $(SLICE_DIR)/check_layout_bad.txt
+	cat $(SLICE_DIR)/check_layout_bad.txt
+	test $$(grep -c "^FAIL" $(SLICE_DIR)/check_layout_bad.txt) -eq 6
+
+# pictures of a stage, by the open tool: make build/tso_slice/3_floorplan.png
+$(SLICE_DIR)/placed.def: $(SLICE_DIR)/5_3_place.odb
+$(SLICE_DIR)/%.png: $(SLICE_DIR)/%.def $(SLICE_SCRIPTS)/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=2400 \
+		openroad -no_splash -exit $(SLICE_SCRIPTS)/picture.tcl > $(basename $@).picture.log 2>&1
+
+# an own script on a stage's database, for diagnosis: make slice-script SCRIPT=my.tcl STAGE=5_3_place
+.PHONY: slice-script $(SLICE_DIR)/script
+slice-script: $(SLICE_DIR)/script
+$(SLICE_DIR)/script:
+	$(call slice_stage,$(SLICE_DIR)/$(STAGE).odb,$(SLICE_DIR)/script.odb,$(SCRIPT))
+
+# equivalence of the placed netlist with the RTL, scan held off and its outputs left out
+SLICE_EQUIV_BUDGET = 3600
+$(SLICE_DIR)/equiv/in/placed.v: $(SLICE_DIR)/5_3_place.odb $(SLICE_SCRIPTS)/write_netlist.tcl
+	mkdir -p $(dir $@)
+	STAGE_IN=$< NETLIST_OUT=$@ $(call run_layout,$(SLICE_SCRIPTS)/write_netlist.tcl,$(SLICE_DIR)/equiv/netlist.log)
+
+$(SLICE_DIR)/equiv/in/ref.v: $(SLICE_RTL)
+	mkdir -p $(dir $@)
+	$(call equiv_reference,tso_slice,scan_out,$(VERILOG_FILES),$(MACRO_LIB_FILES),$@) > $(SLICE_DIR)/equiv/reference.log 2>&1
+
+$(SLICE_DIR)/equiv/job.yaml: $(SLICE_DIR)/equiv/in/placed.v $(SLICE_DIR)/equiv/in/ref.v tools/equivalence_job.py
+	$(call equiv_job,tso_slice,in/ref.v,in/placed.v,$(LIB_FILES) $(MACRO_LIB_FILES),scan_en=0 test_mode=0,scan_out,$(realpath $(SLICE_DIR))/synth/hints,$(SLICE_EQUIV_BUDGET),$@)
+
+.PHONY: slice-equiv
+slice-equiv: $(SLICE_DIR)/equiv/job.yaml
+	$(call equiv_run,$(realpath $(SLICE_DIR))/equiv,job.yaml,run.log)

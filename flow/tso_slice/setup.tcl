@@ -1,0 +1,31 @@
+define_corners slow fast
+foreach lib [concat $::env(LIB_FILES_SLOW) $::env(MACRO_LIB_FILES)] {
+    read_liberty -corner slow $lib
+}
+foreach lib [concat $::env(LIB_FILES_FAST) $::env(MACRO_LIB_FILES)] {
+    read_liberty -corner fast $lib
+}
+
+if {[file extension $::env(STAGE_IN)] eq ".odb"} {
+    read_db $::env(STAGE_IN)
+} else {
+    foreach lef [concat $::env(TECH_LEF) $::env(SC_LEFS) $::env(MACRO_LEFS)] {
+        read_lef $lef
+    }
+    read_verilog $::env(STAGE_IN)
+    link_design $::env(DESIGN_NAME)
+}
+
+read_sdc $::env(SDC_FILE)
+
+# Scan enable and test mode stay free in the flow, so that they get buffer trees and the shift paths are
+# timed and repaired. Each sign-off mode holds them by case analysis.
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(PNR_DONT_USE)
+
+proc save_stage {} {
+    write_db $::env(STAGE_OUT)
+    write_def [file rootname $::env(STAGE_OUT)].def
+}

@@ -1,0 +1,49 @@
+include = "signoff/tso_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/tso_top/synth/synth.v"
+def = "build/tso_top/placed.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tso_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tso_top/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/tso_top/capture.sdc"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["rtl/macros/fakeram7_2048x39.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "tso_slice"
+lef = "build/tso_top/views/tso_slice.lef"
+lib = { slow = "build/tso_top/views/tso_slice_slow.lib", typical = "build/tso_top/views/tso_slice_typical.lib", fast = "build/tso_top/views/tso_slice_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# both resets are asserted by their sources at any time and pass through a two-stage synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "s_axil_aresetn"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each synchronized on its own clock"
