@@ -68,7 +68,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=ordering",
+      "+test=window",
+      "+test=gaps",
+      "+test=drops",
+      "+test=connections",
+      "+test=posts",
+      "+test=core_reset",
+      "+test=axil_reset",
+      "+test=registers"
     ]
   },
   "spec": "doc/interface.rst",

@@ -46,8 +46,8 @@ m_macN_tkeep               out    32
 m_macN_tlast               out    1
 scan_en                    in     1         scan shift enable
 test_mode                  in     1         test mode, opens every clock gate
-scan_in                    in     136       one bit per scan chain
-scan_out                   out    136
+scan_in                    in     138       one bit per scan chain
+scan_out                   out    138
 =========================  =====  ========  =================================================
 
 Every AXI4-Stream and valid/ready port follows the AXI4-Stream handshake: a transfer happens at an edge where valid and ready are both high, and a valid that is high stays high with its data unchanged until the transfer.

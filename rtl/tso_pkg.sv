@@ -85,7 +85,7 @@ package tso_pkg;
 
   // scan chains, one port bit each
   localparam int SLICE_CHAINS = 28;
-  localparam int TOP_CHAINS = 24;
+  localparam int TOP_CHAINS = 26;
   localparam int ALL_CHAINS = TOP_CHAINS + 4 * SLICE_CHAINS;
 
   // register file

@@ -1,0 +1,186 @@
+module tso_send_slots
+  import tso_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst_n,
+
+  input  logic               send_valid,
+  output logic               send_ready,
+  input  logic [SEND_W-1:0]  send_id,
+  input  logic [CONN_W-1:0]  send_conn,
+  input  logic [COUNT_W-1:0] send_count,
+  input  logic               send_seq_load,
+  input  logic [SEQ_W-1:0]   send_seq,
+
+  output logic               in_expect_valid,
+  output logic [SEND_W-1:0]  in_expect_send,
+  output logic [INDEX_W-1:0] in_expect_index,
+
+  input  logic               release_segment,
+  output logic               advance,
+
+  output logic               current_valid,
+  output logic [SEND_W-1:0]  current_send,
+  output logic [COUNT_W-1:0] current_count,
+  output logic [INDEX_W-1:0] expected_index,
+  output logic               prefetch_valid,
+  output logic [SEND_W-1:0]  prefetch_send,
+  output logic [COUNT_W-1:0] prefetch_count,
+
+  output logic               successor_valid,
+  output logic [SEND_W-1:0]  successor_send,
+  output logic [INDEX_W-1:0] successor_index,
+
+  output logic [CONN_W-1:0]  release_conn,
+  output logic               release_seq_load,
+  output logic [SEQ_W-1:0]   release_seq,
+  output logic               release_send_last
+);
+
+  logic               offer_valid;
+  logic               ready_before;
+  logic               taken;
+
+  logic [CONN_W-1:0]  current_conn;
+  logic               current_seq_load;
+  logic [SEQ_W-1:0]   current_seq;
+  logic [CONN_W-1:0]  prefetch_conn;
+  logic               prefetch_seq_load;
+  logic [SEQ_W-1:0]   prefetch_seq;
+
+  logic [INDEX_W:0]   index_after;
+  logic [INDEX_W:0]   index_later;
+  logic [INDEX_W:0]   index_after_next;
+  logic               more_segments;
+  logic               more_segments_next;
+  logic               more_after_release;
+  logic               more_after_switch;
+  logic               promote;
+  logic               switch_send;
+  logic               current_valid_next;
+  logic [SEND_W-1:0]  current_send_next;
+  logic [INDEX_W-1:0] expected_index_next;
+
+  // pin registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offer_valid <= 1'b0;
+      ready_before <= 1'b0;
+    end else begin
+      offer_valid <= send_valid;
+      ready_before <= send_ready;
+    end
+  end
+
+  // The pin register keeps a send that was taken and is the prefetch slot.
+  always_ff @(posedge clk) begin
+    if (!prefetch_valid && !taken) begin
+      prefetch_send <= send_id;
+      prefetch_conn <= send_conn;
+      prefetch_count <= send_count;
+      prefetch_seq_load <= send_seq_load;
+      prefetch_seq <= send_seq;
+    end
+  end
+
+  // Ready is raised for single cycles only, because a transfer is seen through
+  // the pin register a cycle after its edge.
+  assign taken = offer_valid && ready_before;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      send_ready <= 1'b0;
+    end else begin
+      send_ready <= (!prefetch_valid || switch_send) && !send_ready && !taken;
+    end
+  end
+
+  // expected key and its successor
+  // The index after the expected one and whether the send has it are kept in
+  // registers, because the successor key feeds every entry's compare.
+  assign index_later = index_after + 1'b1;
+  assign more_after_release = current_valid && index_later < {1'b0, current_count};
+  assign more_after_switch = prefetch_valid && prefetch_count > COUNT_W'(1);
+  assign successor_valid = more_segments || prefetch_valid;
+  assign successor_send = more_segments ? current_send : prefetch_send;
+  assign successor_index = more_segments ? index_after[INDEX_W-1:0] : '0;
+
+  assign promote = !current_valid && prefetch_valid;
+  assign switch_send = promote || (release_segment && !more_segments);
+  assign advance = release_segment || promote;
+
+  always_comb begin
+    current_valid_next = current_valid;
+    current_send_next = current_send;
+    expected_index_next = expected_index;
+    index_after_next = index_after;
+    more_segments_next = more_segments;
+    if (switch_send) begin
+      current_valid_next = prefetch_valid;
+      current_send_next = prefetch_send;
+      expected_index_next = '0;
+      index_after_next = (INDEX_W + 1)'(1);
+      more_segments_next = more_after_switch;
+    end else if (release_segment) begin
+      expected_index_next = index_after[INDEX_W-1:0];
+      index_after_next = index_later;
+      more_segments_next = more_after_release;
+    end
+  end
+
+  // current and prefetched sends
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      current_valid <= 1'b0;
+      current_send <= '0;
+      expected_index <= '0;
+      index_after <= (INDEX_W + 1)'(1);
+      more_segments <= 1'b0;
+      prefetch_valid <= 1'b0;
+    end else begin
+      current_valid <= current_valid_next;
+      current_send <= current_send_next;
+      expected_index <= expected_index_next;
+      index_after <= index_after_next;
+      more_segments <= more_segments_next;
+      prefetch_valid <= taken || (prefetch_valid && !switch_send);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (switch_send) begin
+      current_conn <= prefetch_conn;
+      current_count <= prefetch_count;
+      current_seq_load <= prefetch_seq_load;
+      current_seq <= prefetch_seq;
+    end
+  end
+
+  // expected key at the pins
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_expect_valid <= 1'b0;
+      in_expect_send <= '0;
+      in_expect_index <= '0;
+    end else begin
+      in_expect_valid <= current_valid_next;
+      in_expect_send <= current_send_next;
+      in_expect_index <= expected_index_next;
+    end
+  end
+
+  // send fields of a released segment
+  assign release_conn = current_conn;
+  assign release_seq_load = current_seq_load && expected_index == '0;
+  assign release_seq = current_seq;
+  assign release_send_last = !more_segments;
+
+  // handshake and release checks
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(taken && prefetch_valid));
+      assert (!(release_segment && !current_valid));
+    end
+  end
+
+endmodule
