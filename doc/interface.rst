@@ -124,7 +124,7 @@ The payload buffer of a port holds 64 stripes of 8 beats. A waiting segment of L
 
 The engines must keep the disorder of each port within the window: at most TRACKER_ENTRIES - 1 segments and at most 56 stripes may be taken by segments other than the expected one. A segment takes its share from the moment an engine offers its head, including a head that waits at the crossbar, until its last beat has been read, so two engines that each offer a segment that would fit alone must count both. Only the expected segment itself is exempt. A faulty copy counts until the slice drops it, even when it carries the expected key. The unit holds one entry and 8 stripes for the expected segment, so the expected segment is always admitted when it arrives.
 
-Before a segment's first beat is taken, the crossbar checks it against the window of its port, from credit counts kept in tso_top. The expected segment is admitted when one entry and its stripes are free. Any other segment is admitted only when, after taking it, one entry and 8 stripes remain free. A segment that is not admitted is refused: the engine's ``tready`` stays low and the engine waits until the segment is admitted, so a refused segment holds no slice input and other engines' segments for that port go on. Each refusal sets STATUS.window_overrun of the port. The crossbar's copy of the expected key can lag the slice by up to four cycles, so a segment that has just become expected can be refused for those cycles, and a duplicate of a segment that has just been released can take the reserve for a few cycles until the slice drops it.
+Before a segment's first beat is taken, the crossbar checks it against the window of its port, from credit counts kept in tso_top. The expected segment is admitted when one entry and its stripes are free. Any other segment is admitted only when, after taking it, one entry and 8 stripes remain free. A segment that is not admitted is refused and waits in its engine's input register until it is admitted, so a refused segment holds no slice input and other engines' segments for that port go on. Because ``tready`` comes from a register, the engine input takes the refused head and at most one more beat of it before ``tready`` falls, and takes no further beat of that engine until the segment is admitted. Each refusal sets STATUS.window_overrun of the port. The crossbar's copy of the expected key can lag the slice by up to four cycles, so a segment that has just become expected can be refused for those cycles, and a duplicate of a segment that has just been released can take the reserve for a few cycles until the slice drops it.
 
 Admission and drops
 ~~~~~~~~~~~~~~~~~~~
@@ -142,6 +142,11 @@ a segment with the same send and index is waiting or being read    duplicate    
 When a segment meets more than one case, it is dropped once, as late before range before duplicate. A segment whose key is being read is a duplicate until its last beat has been read from the buffer, and late after that. A dropped segment returns its entry and stripes at once. Segments of a send that has completed are forbidden. Such a segment is detected only while its send id is current or prefetched on its port, as a late or range drop. Otherwise it waits in the tracker, and if its send id is posted again to the same port, it is released as that send's segment. A segment for a send id that has not been posted yet is admitted and waits. A segment whose index is at or above its send's count, and whose send is neither current nor prefetched when it arrives, is admitted and holds its entry and stripes until a core reset.
 
 A segment whose ``tlast`` does not come on beat ceil(frame_len / 32) sets STATUS.length_error. Beats after that beat are discarded. A segment that ends early is released with the beats that it had. The length rule also applies to a dropped segment, so a drop and a length error can be reported for one segment. The MAC stream carries the last beat's ``tkeep`` as the engine gave it and all 32 bits on every other beat.
+
+Latency
+~~~~~~~
+
+A head that is admitted at once reaches the slice's input register 3 cycles after its transfer at the engine port, and 4 cycles on port 0, whose path has one more register stage around the keep-out. An in-order segment through an idle slice then reaches the MAC port at most 10 cycles after it enters the slice's input register. The figure ``slice_latency_cycles`` is the longest first-beat latency from the engine port to the MAC port less these 3 or 4 cycles.
 
 Two engines for one port
 ~~~~~~~~~~~~~~~~~~~~~~~~

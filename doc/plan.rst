@@ -43,7 +43,7 @@ E                        tso_slice   egress skid buffer and the MAC output regis
 
 Admission is decided in tso_top from credits. Each slice returns one entry and ceil(L / 8) + 1 stripes when a segment of L beats is dropped or has been read out of the buffer, and reports its expected key. The crossbar debits the same amounts at the grant, so the slice input needs no ready and no round trip is spent on a segment boundary.
 
-The payload buffer of a slice is 64 stripes of 8 beats, one address across all eight macros. A segment starts in the bank after the last beat written, and beat k lies in bank (start + k) mod 8 of the segment's stripes in turn. Written beats therefore rotate through the banks without a break, and a read and a write never need the same bank in two consecutive cycles. When the incoming beat and the held beat both wait for the write port, the one that is not in the bank being read is written.
+The payload buffer of a slice is 64 stripes of 8 beats, one address across all eight macros. A segment starts in the bank after the last beat written, and beat k lies in bank (start + k) mod 8 of the segment's stripes in turn. Written beats therefore rotate through the banks without a break. When the incoming beat and the held beat both wait for the write port, the one that is not in the bank being read is written. A read may stay in one bank for two cycles at a segment boundary, and the read engine never reads the held beat's bank a third time in a row, so the held beat is written within three cycles and the holding register never overflows.
 
 The connection state is read once for every head, with the read address one cycle ahead of the carry, so that the only write-back still in flight is the previous head's. The carry selects the forwarded state of that head, or of a register write, when the connection matches, and otherwise the macro's read data. It then adds the payload length in the same cycle, so heads of one connection are stamped back to back.
 

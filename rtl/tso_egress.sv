@@ -45,9 +45,10 @@ module tso_egress
   assign transfer = mac_tvalid && mac_tready;
   assign load_output = !mac_tvalid || mac_tready;
 
-  // an idle queue passes the beat straight to the output register
-  assign push = in_valid && !(load_output && empty);
-  assign pop = load_output && !empty;
+  // Every beat is written into the queue, and an empty queue hands it to the output register in the same
+  // cycle. The queue's writes therefore never wait for mac_tready, which reaches only the pop.
+  assign push = in_valid;
+  assign pop = load_output && (in_valid || !empty);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -113,31 +114,27 @@ module tso_egress
       mac_tlast <= 1'b0;
       mac_done <= 1'b0;
     end else if (pop) begin
-      mac_tkeep <= contiguous_keep(oldest_last_byte);
-      mac_tlast <= oldest_last;
-      mac_done <= oldest_done;
-    end else if (load_output && in_valid) begin
-      mac_tkeep <= contiguous_keep(in_last_byte);
-      mac_tlast <= in_last;
-      mac_done <= in_done;
+      mac_tkeep <= contiguous_keep(empty ? in_last_byte : oldest_last_byte);
+      mac_tlast <= empty ? in_last : oldest_last;
+      mac_done <= empty ? in_done : oldest_done;
     end
   end
 
   always_ff @(posedge clk) begin
     if (pop) begin
-      mac_tdata <= oldest_data;
-    end else if (load_output && in_valid) begin
-      mac_tdata <= in_data;
+      mac_tdata <= empty ? in_data : oldest_data;
     end
   end
 
   // credits and completions
-  assign egress_credit = transfer;
-
+  // The credit is registered to keep mac_tready out of the read issue. The loop from an issue to its
+  // returned credit is then seven cycles, within the EGRESS_DEPTH credits.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      egress_credit <= 1'b0;
       done_valid <= 1'b0;
     end else begin
+      egress_credit <= transfer;
       done_valid <= transfer && mac_done;
     end
   end

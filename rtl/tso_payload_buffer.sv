@@ -75,9 +75,9 @@ module tso_payload_buffer
 
   // write port arbitration
   // The older beat is written first unless its bank is being read. The held
-  // beat is at most two beats older than the stage beat, because the reader
-  // never blocks it twice in a row, so the two differ in bank and one of them
-  // can always be written.
+  // beat is at most three beats older than the stage beat, because the reader
+  // never blocks it three times in a row, so the two differ in bank and one of
+  // them can always be written.
   assign hold_blocked = hold_valid && read_valid && hold_number[BANK_W-1:0] == read_bank;
   assign stage_blocked = stage_valid && read_valid && stage_number[BANK_W-1:0] == read_bank;
   assign hold_written = hold_valid && !hold_blocked;

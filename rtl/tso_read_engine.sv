@@ -102,6 +102,7 @@ module tso_read_engine
   logic                      last;
   logic [BEAT_INDEX_W-1:0]   beat_index;
   logic                      blocked;
+  logic                      hold_was_blocked;
   logic                      credit_ok;
   logic                      issue;
 
@@ -163,9 +164,16 @@ module tso_read_engine
   assign last = beat_index == (active ? read_last_index : start_last_index);
   assign credit_ok = credits != '0 || egress_credit;
 
-  // A beat held while its bank was read must be written next cycle, so that
-  // bank is not read again and the holding register never overflows.
-  assign blocked = hold_blocked && bank == hold_number[BANK_W-1:0];
+  // A beat held while its bank was read in two cycles in a row must be written
+  // next cycle, so that bank is not read a third time and the holding register
+  // never overflows. One repeat is allowed, because the last beat of a segment
+  // and the first beat of the next one can lie in the same bank, and blocking
+  // there would cost a cycle at the MAC.
+  assign blocked = hold_blocked && hold_was_blocked && bank == hold_number[BANK_W-1:0];
+
+  always_ff @(posedge clk) begin
+    hold_was_blocked <= hold_blocked;
+  end
 
   assign issue = candidate && written && credit_ok && !blocked;
   assign release_segment = issue && !active;

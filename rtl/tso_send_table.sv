@@ -56,6 +56,7 @@ module tso_send_table
   logic [PORTS-1:0][SEND_W-1:0]     next_slot;
   logic [PORTS-1:0][SEND_W-1:0]     tail;
   logic [PORTS-1:0][SHADOW_W-1:0]   tail_shadow;
+  logic [PORTS-1:0]                 one_left;
   logic [PORTS-1:0]                 fetch_busy;
   logic [PORTS-1:0]                 staged;
 
@@ -205,7 +206,18 @@ module tso_send_table
   end
 
   // a fetch of the tail empties the list at issue, so no later post links behind a fetched send
-  assign fetch_empties = next_slot[fetch_port] == tail[fetch_port];
+  assign fetch_empties = |(fetch_pick & one_left);
+
+  // Whether the next send is the tail is compared a cycle ahead, to keep the compare off the arbiter.
+  // The compare lags a change of the list by a cycle, in which no fetch of that port can be granted:
+  // a post into an empty list sets the flag at once, a linked post holds off every access with its link
+  // write, and a fetch read leaves its port staged.
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < PORTS; port++) begin
+      one_left[port] <= (grant_post && post_port == PORT_INDEX_W'(port) && !next_valid[port])
+        || next_slot[port] == tail[port];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -339,5 +351,12 @@ module tso_send_table
   end
 
   assign send_valid = staged;
+
+  // the flag stands for the compare whenever a fetch is granted
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(grant_fetch && fetch_empties != (next_slot[fetch_port] == tail[fetch_port])));
+    end
+  end
 
 endmodule

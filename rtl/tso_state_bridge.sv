@@ -13,9 +13,9 @@ module tso_state_bridge
   output logic [STATE_W-1:0]             read_data,
   output logic [PORTS-1:0]               cfg_valid,
   input  logic [PORTS-1:0]               cfg_ready,
-  output logic                           cfg_write,
-  output logic [CONN_W-1:0]              cfg_conn,
-  output logic [STATE_W-1:0]             cfg_wdata,
+  output logic [PORTS-1:0]               cfg_write,
+  output logic [PORTS-1:0][CONN_W-1:0]   cfg_conn,
+  output logic [PORTS-1:0][STATE_W-1:0]  cfg_wdata,
   input  logic [PORTS-1:0]               cfg_rvalid,
   input  logic [PORTS-1:0][STATE_W-1:0]  cfg_rdata
 );
@@ -63,12 +63,15 @@ module tso_state_bridge
     end
   end
 
+  // one copy of the access for each slice
   always_ff @(posedge clk) begin
     if (state == IDLE) begin
       port <= request_port;
-      cfg_write <= request_write;
-      cfg_conn <= request_conn;
-      cfg_wdata <= request_data;
+      for (int slice = 0; slice < PORTS; slice++) begin
+        cfg_write[slice] <= request_write;
+        cfg_conn[slice] <= request_conn;
+        cfg_wdata[slice] <= request_data;
+      end
     end
     if ((state == WAIT) && cfg_rvalid[port]) begin
       read_data <= cfg_rdata[port];

@@ -90,7 +90,7 @@ module tso_top
   logic core_sync_n;
   logic core_request_n;
   logic core_reset_n;
-  logic slice_reset_n;
+  logic [PORTS-1:0] slice_reset_n;
   logic intake_enable;
   logic core_ready;
   logic axil_clk;
@@ -145,9 +145,9 @@ module tso_top
   logic [PORTS-1:0]                        done_valid;
   logic [PORTS-1:0]                        cfg_valid;
   logic [PORTS-1:0]                        cfg_ready;
-  logic                                    cfg_write;
-  logic [CONN_W-1:0]                       cfg_conn;
-  logic [STATE_W-1:0]                      cfg_wdata;
+  logic [PORTS-1:0]                        cfg_write;
+  logic [PORTS-1:0][CONN_W-1:0]            cfg_conn;
+  logic [PORTS-1:0][STATE_W-1:0]           cfg_wdata;
   logic [PORTS-1:0]                        cfg_rvalid;
   logic [PORTS-1:0][STATE_W-1:0]           cfg_rdata;
   logic [PORTS-1:0][EVENT_W-1:0]           cfg_event;
@@ -172,7 +172,7 @@ module tso_top
   logic [STATE_W-1:0]                      bridge_data;
 
   // core reset through two synchronizer stages, a request register, then a register for the top and one
-  // more for the slices
+  // more for each slice
   tso_reset_sync u_core_reset_sync (
     .clk         (clk),
     .reset_in_n  (rst_n),
@@ -182,7 +182,7 @@ module tso_top
   always_ff @(posedge clk) begin
     core_request_n <= core_sync_n;
     core_reset_n <= core_request_n;
-    slice_reset_n <= core_reset_n;
+    slice_reset_n <= {PORTS{core_reset_n}};
   end
 
   // Input readies fall one edge before the top enters reset, so that no transfer is taken into it. The
@@ -190,7 +190,7 @@ module tso_top
   // it one axil_clk edge to lower its readies before the request register lets the top enter reset. It
   // sees the core domain as ready only once the slices have left reset.
   assign intake_enable = core_request_n && core_reset_n;
-  assign core_ready = core_sync_n && core_request_n && core_reset_n && slice_reset_n;
+  assign core_ready = core_sync_n && core_request_n && core_reset_n && (&slice_reset_n);
 
   // register file clock and reset
   tso_clock_gate u_axil_clock_gate (
@@ -418,7 +418,7 @@ module tso_top
 
   tso_slice u_slice0 (
     .clk               (clk),
-    .rst_n             (slice_reset_n),
+    .rst_n             (slice_reset_n[0]),
     .in_valid          (in_valid[0]),
     .in_data           (in_data[0]),
     .in_keep           (in_keep[0]),
@@ -444,9 +444,9 @@ module tso_top
     .mac_tlast         (m_mac0_tlast),
     .cfg_valid         (cfg_valid[0]),
     .cfg_ready         (cfg_ready[0]),
-    .cfg_write         (cfg_write),
-    .cfg_conn          (cfg_conn),
-    .cfg_wdata         (cfg_wdata),
+    .cfg_write         (cfg_write[0]),
+    .cfg_conn          (cfg_conn[0]),
+    .cfg_wdata         (cfg_wdata[0]),
     .cfg_rvalid        (cfg_rvalid[0]),
     .cfg_rdata         (cfg_rdata[0]),
     .cfg_event         (cfg_event[0]),
@@ -458,7 +458,7 @@ module tso_top
 
   tso_slice u_slice1 (
     .clk               (clk),
-    .rst_n             (slice_reset_n),
+    .rst_n             (slice_reset_n[1]),
     .in_valid          (in_valid[1]),
     .in_data           (in_data[1]),
     .in_keep           (in_keep[1]),
@@ -484,9 +484,9 @@ module tso_top
     .mac_tlast         (m_mac1_tlast),
     .cfg_valid         (cfg_valid[1]),
     .cfg_ready         (cfg_ready[1]),
-    .cfg_write         (cfg_write),
-    .cfg_conn          (cfg_conn),
-    .cfg_wdata         (cfg_wdata),
+    .cfg_write         (cfg_write[1]),
+    .cfg_conn          (cfg_conn[1]),
+    .cfg_wdata         (cfg_wdata[1]),
     .cfg_rvalid        (cfg_rvalid[1]),
     .cfg_rdata         (cfg_rdata[1]),
     .cfg_event         (cfg_event[1]),
@@ -498,7 +498,7 @@ module tso_top
 
   tso_slice u_slice2 (
     .clk               (clk),
-    .rst_n             (slice_reset_n),
+    .rst_n             (slice_reset_n[2]),
     .in_valid          (in_valid[2]),
     .in_data           (in_data[2]),
     .in_keep           (in_keep[2]),
@@ -524,9 +524,9 @@ module tso_top
     .mac_tlast         (m_mac2_tlast),
     .cfg_valid         (cfg_valid[2]),
     .cfg_ready         (cfg_ready[2]),
-    .cfg_write         (cfg_write),
-    .cfg_conn          (cfg_conn),
-    .cfg_wdata         (cfg_wdata),
+    .cfg_write         (cfg_write[2]),
+    .cfg_conn          (cfg_conn[2]),
+    .cfg_wdata         (cfg_wdata[2]),
     .cfg_rvalid        (cfg_rvalid[2]),
     .cfg_rdata         (cfg_rdata[2]),
     .cfg_event         (cfg_event[2]),
@@ -538,7 +538,7 @@ module tso_top
 
   tso_slice u_slice3 (
     .clk               (clk),
-    .rst_n             (slice_reset_n),
+    .rst_n             (slice_reset_n[3]),
     .in_valid          (in_valid[3]),
     .in_data           (in_data[3]),
     .in_keep           (in_keep[3]),
@@ -564,9 +564,9 @@ module tso_top
     .mac_tlast         (m_mac3_tlast),
     .cfg_valid         (cfg_valid[3]),
     .cfg_ready         (cfg_ready[3]),
-    .cfg_write         (cfg_write),
-    .cfg_conn          (cfg_conn),
-    .cfg_wdata         (cfg_wdata),
+    .cfg_write         (cfg_write[3]),
+    .cfg_conn          (cfg_conn[3]),
+    .cfg_wdata         (cfg_wdata[3]),
     .cfg_rvalid        (cfg_rvalid[3]),
     .cfg_rdata         (cfg_rdata[3]),
     .cfg_event         (cfg_event[3]),
