@@ -120,3 +120,15 @@ $(TOP_DIR)/placed.png: $(TOP_DIR)/6_3_place.odb $(TOP_SCRIPTS)/picture.tcl
 top-picture: $(TOP_DIR)/placed.png
 top-early: $(TOP_DIR)/6_3_place.odb top-views
 	signoff run signoff/tso_top.toml --early $(TOP_DIR)/placed.def
+
+# floorplan and scan targets of the placed top: keep-out, pin sides, macro orientation, layers, chains
+TOP_LEFS = $(ASAP7_TECH_LEF) $(call asap7_lefs,$(TOP_VT)) $(call asap7_macro_lefs,$(TOP_MACROS)) $(SLICE_LEF)
+TOP_WEST_PINS = s_eng*
+TOP_EAST_PINS = m_mac*
+TOP_NORTH_PINS = s_post_* m_cpl_* s_axil_* clk rst_n scan_* test_mode
+
+.PHONY: top-check
+top-check: $(TOP_DIR)/6_3_place.odb $(TOP_DIR)/placed.def
+	python3 scripts/check_layout.py --lef $(TOP_LEFS) --chain-limit 400 --max-layer M7 --keepout 0.2 0.25 \
+		--side "west:$(subst $(space),$(comma),$(TOP_WEST_PINS))" --side "east:$(subst $(space),$(comma),$(TOP_EAST_PINS))" \
+		--side "north:$(subst $(space),$(comma),$(TOP_NORTH_PINS))" --stage placed $(TOP_DIR)/placed.def

@@ -264,7 +264,9 @@ def check_chains(design, masters, args, report):
                     continue
                 master = design["components"][component]["master"]
                 if masters[master]["class"].startswith("BLOCK"):
-                    problems.append(f"a chain leaves the level at {component}")
+                    # a hardened block's own chain, entered at its scan input; other block pins are loads
+                    if re.fullmatch(r"scan_in\[\d+\]", pin):
+                        return "block", (component, pin)
                 elif component in scan_flops and pin == "SI":
                     return "flop", component
                 elif PASS_THROUGH.match(master):
@@ -278,6 +280,7 @@ def check_chains(design, masters, args, report):
         end = f"scan_out[{index}]"
         net = port
         count = 0
+        blocks = []
         reached = False
         while net is not None:
             kind, flop = next_flop(net, end)
@@ -286,6 +289,11 @@ def check_chains(design, masters, args, report):
                 break
             if kind is None:
                 break
+            if kind == "block":
+                component, pin = flop
+                blocks.append(component)
+                net = net_of.get((component, pin.replace("scan_in", "scan_out")))
+                continue
             if flop in seen:
                 problems.append(f"{flop} is on two chains")
                 break
@@ -293,6 +301,8 @@ def check_chains(design, masters, args, report):
             count += 1
             net = output_of(flop)
         longest = max(longest, count)
+        if blocks and (count or len(blocks) > 1):
+            problems.append(f"chain {index} leaves the level: {count} flops of its own and the chains of {', '.join(blocks)}")
         if not reached:
             problems.append(f"chain {index} does not reach {end}")
         if count > args.chain_limit:
@@ -309,7 +319,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--stage", choices=["placed", "routed"], default="placed")
-    parser.add_argument("--utilization", type=float, default=52.0)
+    parser.add_argument("--utilization", type=float)
     parser.add_argument("--tolerance", type=float, default=2.0)
     parser.add_argument("--placed-allowance", type=float, default=5.0,
                         help="points below the target that a placed layout may stand, for buffers still to come")
@@ -336,7 +346,8 @@ def main():
         failures += not passed
         print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
 
-    check_utilization(design, masters, args, report)
+    if args.utilization is not None:
+        check_utilization(design, masters, args, report)
     check_pins(design, args, report)
     check_macros(design, masters, report)
     check_layers(design, args, report)

@@ -1,0 +1,116 @@
+Runs
+====
+
+Every run that reached a saved stage and decided something is listed here, newest last. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 10% on the macros and 30 ps setup uncertainty, on ideal clocks before the clock tree, with wires estimated from placement. Hold is the worst at the fast corner on ideal clocks, before any hold repair. Overflow counts global-route edges over capacity where global routing was tried. Area is the standard-cell area, macros excluded. Figures that rest on the macros' typical-only timing are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Utilization
+     - Record
+   * - S1
+     - tso_slice
+     - first complete
+     - detailed placement
+     - -134.0
+     - -43.5
+     - -6.1
+     - not run
+     - not run
+     - not recorded
+     - 52.2%
+     - :doc:`slice_place_budgets`
+   * - S2
+     - tso_slice
+     - as S1
+     - detailed placement
+     - -118.0
+     - -27.3
+     - -5.8
+     - not run
+     - not run
+     - not recorded
+     - 51.9%
+     - :doc:`slice_place_budgets`
+   * - S3
+     - tso_slice
+     - second revision
+     - detailed placement
+     - -131.7
+     - -62.2
+     - -5.2
+     - not run
+     - not run
+     - not recorded
+     - 51.9%
+     - :doc:`slice_place_repair`
+   * - S3b
+     - tso_slice
+     - as S3
+     - detailed placement
+     - -131.1
+     - -51.6
+     - -5.2
+     - not run
+     - not run
+     - not recorded
+     - 51.9%
+     - :doc:`slice_place_repair`
+   * - S4
+     - tso_slice
+     - third revision
+     - detailed placement, trial global route
+     - -74.3
+     - -20.5
+     - -4.7
+     - 228 edges over the 75% adjusted capacity, none over the full capacity
+     - not run
+     - 4,341 (synthesis)
+     - 51.9%
+     - :doc:`slice_place_repair`
+   * - T1
+     - tso_top
+     - first complete, slice views of S2
+     - detailed placement
+     - -601
+     - -32.5
+     - -7.4
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+     - :doc:`top_place_scan_ports`
+   * - T2
+     - tso_top
+     - as T1
+     - detailed placement
+     - -50.5
+     - -0.171
+     - -7.8
+     - 94 edges
+     - not run
+     - not recorded
+     - not recorded
+     - :doc:`top_place_scan_ports`
+   * - T3
+     - tso_top
+     - as T1, slice views of S4
+     - detailed placement
+     - -13.8
+     - -0.055
+     - -6.6
+     - 27 edges, each with free tracks beside it
+     - not run
+     - 6,600
+     - 67.3%
+     - :doc:`top_place_scan_ports`
