@@ -68,17 +68,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=ordering",
-      "+test=window",
-      "+test=gaps",
-      "+test=drops",
-      "+test=connections",
-      "+test=posts",
-      "+test=core_reset",
-      "+test=axil_reset",
-      "+test=registers"
+      "+test=workload +seed=1",
+      "+test=latency +seed=2",
+      "+test=ordering +seed=3",
+      "+test=window +seed=4",
+      "+test=gaps +seed=5",
+      "+test=drops +seed=6",
+      "+test=connections +seed=7",
+      "+test=posts +seed=8",
+      "+test=core_reset +seed=9",
+      "+test=axil_reset +seed=10",
+      "+test=registers +seed=11"
     ]
   },
   "spec": "doc/interface.rst",
