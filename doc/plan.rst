@@ -95,9 +95,9 @@ Inside a slice, the known critical paths are the carry loop through the state ma
 Floorplan
 ---------
 
-The block is a rectangle 1.3 times as wide as it is tall. The first estimate is a die of 520 x 400 um, redone from the placed slice outline and the top's synthesized area.
+The block is a rectangle 1.3 times as wide as it is tall. The plan's first estimate was a die of 520 x 400 um with slices of about 380 x 90 um. The floorplan scripts derive both from the synthesized netlists, and the figures below are those of the placed runs S5 and T4 (see the run table).
 
-The four slices, about 380 x 90 um each, are stacked on the east edge with 10 um channels, u_slice0 at the south. A strip of about 6 um at the east edge holds the MAC port buffers. The keep-out for the process and thermal monitor is the south-west corner, a fifth of the die width by a quarter of its height (104 x 100 um at the first estimate). It takes no cells and no signal wires below M6. The top's region west of the slices, about 134 um wide, holds the engine input registers along the west edge above the keep-out, the crossbar beside the slices' west edges, and the two descriptor macros and the register file in the north, under their pins. The wires to u_slice0 run through the 30 um strip between the keep-out and the slices, or over the keep-out on M6 and M7.
+The slice's height is fixed at 90 um (89.91 um on the row grid), and its width follows from the slice utilization of 52% with the synthesized cell area, the scan swap, an allowance of 12% for repair and the clock tree, and the channel widths. That gives 432.97 x 89.91 um. The top stacks the four slices on the east edge with channels of 9.93 um (at most 12 um), u_slice0 at the south, and keeps a strip of about 6.9 um at the east edge for the MAC port buffers. The keep-out for the process and thermal monitor is the south-west corner, a fifth of the die width by a quarter of its height. The die must be wide enough for the keep-out, a strip of about 20 um for the wires into u_slice0 beside it, the slices and the MAC strip: (433.0 + 6.9 + 19.4) / (1 - 0.2) = 574 um, so the die is 574.24 x 441.72 um, and the keep-out 114.8 x 110.4 um. It takes no cells and no signal wires below M6. The top's region west of the slices, about 134 um wide, holds the engine input registers along the west edge above the keep-out, the crossbar beside the slices' west edges, and the two descriptor macros in the north under the post and completion pins, as a facing MY and R0 pair. The wires to u_slice0 run through the strip between the keep-out and the slices, or over the keep-out on M6 and M7.
 
 Pin counts by edge
 ~~~~~~~~~~~~~~~~~~
@@ -107,21 +107,21 @@ Edge         Ports                                                       Pins
 ===========  ==========================================================  =======
 top, west    four engines of 381 signals                                 1,524
 top, east    four MAC streams of 291 signals                             1,164
-top, north   clk, rst_n, post (98), completion (34), AXI4-Lite (108),    484
-             scan_en, test_mode, scan_in and scan_out (240)
-slice, west  in_ (406 with credits and expected key), send_ (64),        668
-             done_ (1), cfg_ (145), clk, rst_n and scan (52)
+top, north   clk, rst_n, post (98), completion (34), AXI4-Lite (108),    520
+             scan_en, test_mode, scan_in and scan_out (276)
+slice, west  in_ (406 with credits and expected key), send_ (64),        676
+             done_ (1), cfg_ (145), clk, rst_n and scan (60)
 slice, east  mac_ (291)                                                  291
 ===========  ==========================================================  =======
 
-The west edge of the top has 300 um above the keep-out, which is 6,250 M4 tracks at 48 nm, so the engine pins take about one track in four on M4 and M6. The west edge of a slice has 90 um, or 1,875 M4 tracks, for 668 pins.
+The west edge of the top has 331 um above the keep-out, which is 6,900 M4 tracks at 48 nm, so the engine pins take about one track in four on M4 and M6. The west edge of a slice has 89.9 um, or 1,873 M4 tracks, for 676 pins.
 
 Inside a slice
 ~~~~~~~~~~~~~~
 
 Data flows west to east. The eight payload macros (33.25 x 46.8 um) form one row of four mirrored pairs, MY beside R0, so that each pair shares one pin channel between the two pin edges. Each macro has 521 signal pins on its west edge on M4. The pair select sits in the pair's channel, and the four pair outputs merge along the row onto one 256-bit read bus that runs east to the R1 register. The ingress and the tracker sit at the west end, the band beside the macro row carries the write data and the read bus, and the state macros, carry, stamp and egress sit at the east end beside the MAC pins. Slices route on M1 to M6, and the top crosses the slices only on M7.
 
-Slice utilization is the area of the standard cells (taps included, fill and decap excluded) and the macros over the slice core area, 52% within 2 points on the routed slice. The eight payload macros take 12,449 um2 and the four state macros 1,124 um2, together about 40% of a 380 x 90 um slice. The remaining 12% of the core at 52% holds the cells, which leaves the free area at about a fifth cell density for the pin escape and the 256-bit buses.
+Slice utilization is the area of the standard cells (taps included, fill and decap excluded) and the macros over the slice core area, 52% within 2 points on the routed slice. The eight payload macros take 12,449 um2 and the four state macros 1,124 um2, together 36% of the 37,804 um2 slice core. The remaining 16% of the core at 52% holds the cells and taps, which leaves the free area at about a quarter cell density for the pin escape and the 256-bit buses. The pair channels are 11.02 um wide and the channel between the state macros 10.04 um, from the cell area that each must hold and its track count.
 
 Power
 -----

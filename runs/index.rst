@@ -114,3 +114,27 @@ Every run that reached a saved stage and decided something is listed here, newes
      - 6,600
      - 67.3%
      - :doc:`top_place_scan_ports`
+   * - S5
+     - tso_slice
+     - fa3a049
+     - detailed placement
+     - +21.6
+     - 0
+     - -2.4
+     - not run
+     - not run
+     - 6,047 with taps
+     - 51.9%
+     - :doc:`rtl_timing_fixes`
+   * - T4
+     - tso_top
+     - fa3a049, slice views of S5
+     - detailed placement
+     - +40.9
+     - 0
+     - -6.0
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+     - :doc:`rtl_timing_fixes`
