@@ -36,7 +36,7 @@ ci-function:
 ci-slice: slice-place slice-check slice-check-bad slice-equiv $(SLICE_DIR)/placed.def
 	signoff run signoff/tso_slice.toml --early $(SLICE_DIR)/placed.def --out $(CI_OUT)/slice_early
 
-ci-top: top-synth
+ci-top: top-views top-synth
 	signoff run signoff/tso_top.toml --early $(TOP_DIR)/synth/synth.v --out $(CI_OUT)/top_early
 
 # the README's picture, drawn from the placed top and scaled down
