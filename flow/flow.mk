@@ -158,3 +158,39 @@ $(SLICE_DIR)/equiv/job.yaml: $(SLICE_DIR)/equiv/in/placed.v $(SLICE_DIR)/equiv/i
 .PHONY: slice-equiv
 slice-equiv: $(SLICE_DIR)/equiv/job.yaml
 	$(call equiv_run,$(realpath $(SLICE_DIR))/equiv,job.yaml,run.log)
+
+# clock tree, routing and GDS
+SLICE_MIN_CLOCK_LAYER = M4
+# Hold is repaired to 10 ps, to leave room for the few ps that hold loses when the slice is timed flat in the top.
+SLICE_HOLD_MARGIN = 10
+SLICE_FILL_CELLS = $(foreach vt,$(SLICE_VT),FILLER_ASAP7_75t_$(patsubst %VT,%,$(vt)) FILLERxp5_ASAP7_75t_$(patsubst %VT,%,$(vt)))
+
+$(SLICE_DIR)/%: export MIN_CLOCK_LAYER = $(SLICE_MIN_CLOCK_LAYER)
+$(SLICE_DIR)/%: export HOLD_MARGIN = $(SLICE_HOLD_MARGIN)
+$(SLICE_DIR)/%: export FILL_CELLS = $(SLICE_FILL_CELLS)
+$(SLICE_DIR)/%: export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
+$(SLICE_DIR)/6_cts.odb: $(SLICE_DIR)/5_3_place.odb $(SLICE_SCRIPTS)/cts.tcl
+	$(call slice_stage,$<,$@,$(SLICE_SCRIPTS)/cts.tcl)
+
+$(SLICE_DIR)/7_1_route_global.odb: $(SLICE_DIR)/6_cts.odb $(SLICE_SCRIPTS)/route_global.tcl
+	$(call slice_stage,$<,$@,$(SLICE_SCRIPTS)/route_global.tcl)
+
+$(SLICE_DIR)/7_2_route.odb: $(SLICE_DIR)/7_1_route_global.odb $(SLICE_SCRIPTS)/route_detail.tcl
+	$(call slice_stage,$<,$@,$(SLICE_SCRIPTS)/route_detail.tcl)
+
+$(SLICE_DIR)/8_final.odb: $(SLICE_DIR)/7_2_route.odb $(SLICE_SCRIPTS)/finish.tcl
+	$(call slice_stage,$<,$@,$(SLICE_SCRIPTS)/finish.tcl)
+
+.PHONY: slice-cts slice-route slice-final slice-gds
+slice-cts: $(SLICE_DIR)/6_cts.odb
+slice-route: $(SLICE_DIR)/7_2_route.odb
+slice-final: $(SLICE_DIR)/8_final.odb
+slice-gds: $(SLICE_DIR)/final.gds
+
+# GDS merge by the open tool: cell layouts over the final DEF; the fake macros ship no layout
+SLICE_GDS_FILES = $(foreach vt,$(SLICE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
+$(SLICE_DIR)/final.def: $(SLICE_DIR)/8_final.odb
+$(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.def $(SLICE_SCRIPTS)/merge_gds.py
+	klayout -b -r $(SLICE_SCRIPTS)/merge_gds.py -rd design=$< -rd lefs="$(SLICE_LEFS)" -rd gds="$(SLICE_GDS_FILES)" \
+		-rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd empty="fake*" -rd out=$@ > $(basename $@).gds.log 2>&1

@@ -1,0 +1,44 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# The platform prices clock wires at the resistance of a low layer, while the trunks run on M5.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# clock tree
+# The macros' clock pins stay on the register tree. The builder balances them with the registers (up to
+# 15 ps later than their mean on this floorplan), so they need no tree of their own.
+clock_tree_synthesis
+detailed_placement
+
+# Port budgets count from the mean arrival at the registers, so the constraints are read again once the
+# tree stands, and scan stays free as in every stage.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# setup, then hold at both corners
+repair_timing -setup
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+estimate_parasitics -placement
+check_placement
+
+set reports [file join [file dirname $::env(STAGE_OUT)] reports]
+file mkdir $reports
+report_worst_slack -max
+report_tns
+foreach corner {slow fast} {
+    report_checks -path_delay min -corner $corner -format end -group_path_count 1
+}
+report_clock_skew
+report_clock_latency
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/cts_setup.rpt
+report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/cts_hold.rpt
+report_cell_usage
+report_design_area
+
+save_stage
