@@ -12,11 +12,18 @@ synthesize = SDC_READ_DIR=$(SYNTH_SDC_READ_DIR) gatesyn $(TOOLS_DIR)/synth.tcl >
 # RTL lint, elaboration only: $(call lint_rtl,TOP,FILES,LOG)
 lint_rtl = gatesyn lint --top $(1) $(2) > $(3) 2>&1
 
-# layout: $(call run_layout,SCRIPT,LOG), an OpenROAD script with the stage settings in the environment
+# layout: $(call run_layout,SCRIPT,LOG), an OpenROAD script with the stage settings in the environment;
+# every stage sources LAYOUT_OPTIONS after its setup, for the router's own settings
+export LAYOUT_OPTIONS = $(abspath $(TOOLS_DIR)/layout_options.tcl)
 run_layout = laypnr -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1
 
 # simulation: $(call simulate,FILE_LIST,TOP,SEED,LOG)
 simulate = poppy sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
+
+# a gate netlist from X on the cell models, their specify blocks left out
+# $(call simulate_netlist,FILE_LIST,TOP,SEED,DEFINES,LOG), DEFINES as NAME=VALUE
+simulate_netlist = poppy sim -nospecify --threads $(THREADS) --build-threads $(THREADS) \
+	$(foreach define,$(4),+define+$(define)) -f $(1) --top $(2) --seed $(3) > $(5) 2>&1
 
 # equivalence of a netlist with the RTL: reference, job file, then the proof
 # $(call equiv_reference,TOP,REMOVED_PORTS,RTL_FILES,MACRO_LIBS,OUT)
