@@ -103,9 +103,18 @@ module tso_payload_buffer
     end
   end
 
+  // checks start at the first reset, since the registers start at random
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // holding register never overflows
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(hold_blocked && stage_blocked));
     end
   end

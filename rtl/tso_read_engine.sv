@@ -291,9 +291,18 @@ module tso_read_engine
   assign retire = select_valid && select_last;
   assign retire_credit = out_credit;
 
+  // checks start at the first reset, since the registers start at random
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // no more egress credits than the stamp pipeline absorbs
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(credits > CREDIT_COUNT_W'(EGRESS_DEPTH)));
     end
   end

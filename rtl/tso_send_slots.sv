@@ -175,9 +175,18 @@ module tso_send_slots
   assign release_seq = current_seq;
   assign release_send_last = !more_segments;
 
+  // checks start at the first reset, since the registers start at random
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // handshake and release checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(taken && prefetch_valid));
       assert (!(release_segment && !current_valid));
     end

@@ -352,9 +352,18 @@ module tso_send_table
 
   assign send_valid = staged;
 
+  // checks start at the first reset, since the registers start at random
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // the flag stands for the compare whenever a fetch is granted
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(grant_fetch && fetch_empties != (next_slot[fetch_port] == tail[fetch_port])));
     end
   end

@@ -85,9 +85,18 @@ module tso_stripe_allocator
     end
   end
 
+  // checks start at the first reset, since the registers start at random
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // the crossbar's credits keep a stripe free for every take
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(list_take && list_empty));
     end
   end

@@ -203,7 +203,7 @@ module tso_top
   // The constraints create axil_clk as core_clk divided by two at the gate, which holds only while the
   // enable alternates. This checks that the bench, and any other source, drives it so.
   property aclken_alternates;
-    @(posedge clk) disable iff (test_mode || !core_reset_n) s_axil_aclken != $past(s_axil_aclken);
+    @(posedge clk) disable iff (test_mode || !rst_n || !core_reset_n) s_axil_aclken != $past(s_axil_aclken);
   endproperty
 
   assert property (aclken_alternates);

@@ -243,9 +243,18 @@ module tso_tracker
     end
   end
 
+  // checks start at the first reset, since the registers start at random
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // the crossbar's credits keep an entry free for every admitted head
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(insert && !free_entry_valid));
       assert (!((match & (match - 1'b1)) != '0));
     end
