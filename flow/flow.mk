@@ -44,6 +44,8 @@ SLICE_EAST_PINS = mac_*
 SLICE_PLACE_DENSITY = 0.6
 SLICE_MAX_LAYER = M6
 SCAN_CHAIN_LIMIT = 400
+# most SLVT share of the standard-cell area in percent; the 1.1 GHz ECO may take it to 35
+SLVT_LIMIT = 25
 
 $(SLICE_DIR)/%: export DESIGN_NAME = tso_slice
 $(SLICE_DIR)/%: export PLATFORM_DIR := $(PLATFORM_DIR)
@@ -115,8 +117,8 @@ slice-place: $(SLICE_DIR)/5_3_place.odb
 slice-picture: $(SLICE_DIR)/placed.png
 
 # floorplan and scan targets of the placed slice
-slice_check = python3 scripts/check_layout.py --lef $(SLICE_LEFS) --utilization $(SLICE_UTILIZATION) \
-	--chain-limit $(SCAN_CHAIN_LIMIT) --max-layer $(SLICE_MAX_LAYER) \
+slice_check = python3 scripts/check_layout.py --lef $(SLICE_LEFS) $(call asap7_lefs,SLVT) --utilization $(SLICE_UTILIZATION) \
+	--chain-limit $(SCAN_CHAIN_LIMIT) --max-layer $(SLICE_MAX_LAYER) --slvt-limit $(SLVT_LIMIT) \
 	--side "west:$(subst $(space),$(comma),$(SLICE_WEST_PINS))" --side "east:$(subst $(space),$(comma),$(SLICE_EAST_PINS))"
 space := $(subst ,, )
 comma := ,
@@ -128,7 +130,7 @@ slice-check-bad:
 	mkdir -p $(SLICE_DIR)
 	! $(slice_check) --keepout 0.2 0.25 tests/cases/check_layout_bad.def > $(SLICE_DIR)/check_layout_bad.txt
 	cat $(SLICE_DIR)/check_layout_bad.txt
-	test $$(grep -c "^FAIL" $(SLICE_DIR)/check_layout_bad.txt) -eq 6
+	test $$(grep -c "^FAIL" $(SLICE_DIR)/check_layout_bad.txt) -eq 7
 
 # pictures of a stage, by the open tool: make build/tso_slice/3_floorplan.png
 $(SLICE_DIR)/placed.def: $(SLICE_DIR)/5_3_place.odb
@@ -182,15 +184,68 @@ $(SLICE_DIR)/7_2_route.odb: $(SLICE_DIR)/7_1_route_global.odb $(SLICE_SCRIPTS)/r
 $(SLICE_DIR)/8_final.odb: $(SLICE_DIR)/7_2_route.odb $(SLICE_SCRIPTS)/finish.tcl
 	$(call slice_stage,$<,$@,$(SLICE_SCRIPTS)/finish.tcl)
 
-.PHONY: slice-cts slice-route slice-final slice-gds
+# timing repair on the routed database, the last stage
+$(SLICE_DIR)/9_eco.odb: $(SLICE_DIR)/8_final.odb $(SLICE_SCRIPTS)/eco.tcl
+	$(call slice_stage,$<,$@,$(SLICE_SCRIPTS)/eco.tcl)
+
+.PHONY: slice-cts slice-route slice-final slice-eco slice-gds
 slice-cts: $(SLICE_DIR)/6_cts.odb
 slice-route: $(SLICE_DIR)/7_2_route.odb
 slice-final: $(SLICE_DIR)/8_final.odb
+slice-eco: $(SLICE_DIR)/9_eco.odb
 slice-gds: $(SLICE_DIR)/final.gds
 
 # GDS merge by the open tool: cell layouts over the final DEF; the fake macros ship no layout
 SLICE_GDS_FILES = $(foreach vt,$(SLICE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
-$(SLICE_DIR)/final.def: $(SLICE_DIR)/8_final.odb
+$(SLICE_DIR)/final.def: $(SLICE_DIR)/9_eco.odb
 $(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.def $(SLICE_SCRIPTS)/merge_gds.py
 	klayout -b -r $(SLICE_SCRIPTS)/merge_gds.py -rd design=$< -rd lefs="$(SLICE_LEFS)" -rd gds="$(SLICE_GDS_FILES)" \
 		-rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd empty="fake*" -rd out=$@ > $(basename $@).gds.log 2>&1
+
+# scan shift simulation of a slice stage, from X with all chains at once: make slice-scan-sim SLICE_SCAN_STAGE=8_final
+SCAN_SIM_DIR ?= build/scan_sim
+SCAN_SIM_SEED ?= 1
+SCAN_SIM_TIMEOUT = 600
+SLICE_SCAN_STAGE ?= 5_3_place
+SLICE_SCAN = $(SCAN_SIM_DIR)/tso_slice/$(SLICE_SCAN_STAGE)
+SLICE_CHAINS := $(shell sed -n 's/.*int SLICE_CHAINS = \([0-9]*\);.*/\1/p' rtl/tso_pkg.sv)
+
+# The kit models only its RVT cells. The other flavors have the same functions, so they get renamed copies.
+ASAP7_CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
+scan_cell_models = $(foreach flavor,$(sort $(patsubst %VT,%,$(1))),$(SCAN_SIM_DIR)/cells/asap7_$(flavor).v)
+$(SCAN_SIM_DIR)/cells/asap7_%.v: $(ASAP7_CELL_MODELS)
+	mkdir -p $(dir $@)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $^ > $@
+
+$(SCAN_SIM_DIR)/tso_slice/%/netlist.v: $(SLICE_DIR)/%.odb scripts/scan_netlist.tcl
+	mkdir -p $(dir $@)
+	STAGE_IN=$< NETLIST_OUT=$@ $(call run_layout,scripts/scan_netlist.tcl,$(basename $@).log)
+
+$(SCAN_SIM_DIR)/tso_slice/%/chains_pkg.sv: $(SLICE_DIR)/%.odb scripts/scan_chains.py
+	mkdir -p $(dir $@)
+	python3 scripts/scan_chains.py $(SLICE_DIR)/$*.def --json $(dir $@)chains.json --package $@ > $(dir $@)chains.txt \
+		|| (cat $(dir $@)chains.txt; false)
+
+asap7_macro_models = $(foreach macro,$(1),rtl/macros/$(macro).sv)
+scan_files = printf '%s\n' $(1) > $(2)
+slice_scan_files = $(call scan_cell_models,$(SLICE_VT)) $(call asap7_macro_models,$(SLICE_MACROS)) $(1) $(SLICE_SCAN)/chains_pkg.sv tb/scan_shift_tb.sv
+slice_scan_sim = timeout $(SCAN_SIM_TIMEOUT) \
+	$(call simulate_netlist,$(1),scan_shift_tb,$(SCAN_SIM_SEED),SCAN_DESIGN=tso_slice,$(2))
+
+.PHONY: slice-scan-sim slice-scan-sim-bad
+slice-scan-sim: $(SLICE_SCAN)/netlist.v $(SLICE_SCAN)/chains_pkg.sv $(call scan_cell_models,$(SLICE_VT)) tb/scan_shift_tb.sv
+	cat $(SLICE_SCAN)/chains.txt
+	$(call scan_files,$(call slice_scan_files,$(SLICE_SCAN)/netlist.v),$(SLICE_SCAN)/files.f)
+	$(call slice_scan_sim,$(SLICE_SCAN)/files.f,$(SLICE_SCAN)/shift.log) || (grep "^FAIL" $(SLICE_SCAN)/shift.log; false)
+	grep "^scan shift passed: $(SLICE_CHAINS) chains" $(SLICE_SCAN)/shift.log
+
+# Two flops on two chains trade scan inputs in a copy of the netlist, and both chains must fail.
+slice-scan-sim-bad: $(SLICE_SCAN)/netlist.v $(SLICE_SCAN)/chains_pkg.sv $(call scan_cell_models,$(SLICE_VT)) tb/scan_shift_tb.sv scripts/scan_miswire.py
+	mkdir -p $(SLICE_SCAN)/bad
+	python3 scripts/scan_miswire.py $(SLICE_SCAN)/netlist.v --chains $(SLICE_SCAN)/chains.json \
+		-o $(SLICE_SCAN)/bad/netlist.v | tee $(SLICE_SCAN)/bad/miswire.txt
+	$(call scan_files,$(call slice_scan_files,$(SLICE_SCAN)/bad/netlist.v),$(SLICE_SCAN)/bad/files.f)
+	! $(call slice_scan_sim,$(SLICE_SCAN)/bad/files.f,$(SLICE_SCAN)/bad/shift.log)
+	grep "^FAIL" $(SLICE_SCAN)/bad/shift.log
+	test $$(grep -c "^FAIL chain" $(SLICE_SCAN)/bad/shift.log) -eq 2
+	grep -q "scan shift failed: 2 of $(SLICE_CHAINS) chains" $(SLICE_SCAN)/bad/shift.log

@@ -7,7 +7,7 @@ TOP_MACROS = fakeram7_2048x39
 TOP_VT ?= $(SLICE_VT)
 TOP_SDC = constraints/tso_top/func.sdc
 
-# views of the placed slice, one session each
+# views of the routed slice, one session a corner, so that no view takes another corner's delays
 SLICE_VIEWS = $(TOP_DIR)/views
 SLICE_LEF = $(SLICE_VIEWS)/tso_slice.lef
 slice_view = $(SLICE_VIEWS)/tso_slice_$(1).lib
@@ -19,14 +19,14 @@ $(SLICE_VIEWS)/%: export SDC_FILE = $(SLICE_SDC)
 $(call slice_view,typical): export LIB_FILES = $(call asap7_libs,TT,$(SLICE_VT))
 $(call slice_view,fast): export LIB_FILES = $(call asap7_libs,FF,$(SLICE_VT))
 
-view_stage = STAGE_IN=$(SLICE_DIR)/5_3_place.odb STAGE_OUT=$(1) VIEW=$(2) \
+view_stage = STAGE_IN=$(SLICE_DIR)/9_eco.odb SPEF_IN=$(SLICE_DIR)/9_eco.spef STAGE_OUT=$(1) VIEW=$(2) \
 	$(call run_layout,$(TOP_SCRIPTS)/abstract.tcl,$(basename $(1)).log)
 
-$(SLICE_LEF): $(SLICE_DIR)/5_3_place.odb $(TOP_SCRIPTS)/abstract.tcl
+$(SLICE_LEF): $(SLICE_DIR)/9_eco.odb $(TOP_SCRIPTS)/abstract.tcl
 	mkdir -p $(SLICE_VIEWS)
 	$(call view_stage,$@,lef)
 
-$(SLICE_VIEWS)/tso_slice_%.lib: $(SLICE_DIR)/5_3_place.odb $(TOP_SCRIPTS)/abstract.tcl $(SLICE_SDC) constraints/tso_slice/interface.sdc
+$(SLICE_VIEWS)/tso_slice_%.lib: $(SLICE_DIR)/9_eco.odb $(TOP_SCRIPTS)/abstract.tcl $(SLICE_SDC) constraints/tso_slice/interface.sdc
 	mkdir -p $(SLICE_VIEWS)
 	$(call view_stage,$@,$*)
 
@@ -121,7 +121,7 @@ top-picture: $(TOP_DIR)/placed.png
 top-early: $(TOP_DIR)/6_3_place.odb top-views
 	signoff run signoff/tso_top.toml --early $(TOP_DIR)/placed.def
 
-# floorplan and scan targets of the placed top: keep-out, pin sides, macro orientation, layers, chains
+# floorplan and scan targets of the placed top: keep-out, pin sides, macro orientation, layers, chains, SLVT share
 TOP_LEFS = $(ASAP7_TECH_LEF) $(call asap7_lefs,$(TOP_VT)) $(call asap7_macro_lefs,$(TOP_MACROS)) $(SLICE_LEF)
 TOP_WEST_PINS = s_eng*
 TOP_EAST_PINS = m_mac*
@@ -129,6 +129,165 @@ TOP_NORTH_PINS = s_post_* m_cpl_* s_axil_* clk rst_n scan_* test_mode
 
 .PHONY: top-check
 top-check: $(TOP_DIR)/6_3_place.odb $(TOP_DIR)/placed.def
-	python3 scripts/check_layout.py --lef $(TOP_LEFS) --chain-limit 400 --max-layer M7 --keepout 0.2 0.25 \
+	python3 scripts/check_layout.py --lef $(TOP_LEFS) $(call asap7_lefs,SLVT) --chain-limit 400 --max-layer M7 \
+		--keepout 0.2 0.25 --slvt-limit $(SLVT_LIMIT) \
 		--side "west:$(subst $(space),$(comma),$(TOP_WEST_PINS))" --side "east:$(subst $(space),$(comma),$(TOP_EAST_PINS))" \
 		--side "north:$(subst $(space),$(comma),$(TOP_NORTH_PINS))" --stage placed $(TOP_DIR)/placed.def
+
+# clock tree, routing and GDS
+$(TOP_DIR)/%: export MIN_CLOCK_LAYER = M4
+$(TOP_DIR)/%: export HOLD_MARGIN = 10
+$(TOP_DIR)/%: export FILL_CELLS = $(SLICE_FILL_CELLS)
+$(TOP_DIR)/%: export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
+$(TOP_DIR)/7_cts.odb: $(TOP_DIR)/6_3_place.odb $(TOP_SCRIPTS)/cts.tcl
+	$(call top_stage,$<,$@,$(TOP_SCRIPTS)/cts.tcl)
+
+$(TOP_DIR)/8_1_route_global.odb: $(TOP_DIR)/7_cts.odb $(SLICE_SCRIPTS)/route_global.tcl
+	$(call top_stage,$<,$@,$(SLICE_SCRIPTS)/route_global.tcl)
+
+$(TOP_DIR)/8_2_route.odb: $(TOP_DIR)/8_1_route_global.odb $(SLICE_SCRIPTS)/route_detail.tcl
+	$(call top_stage,$<,$@,$(SLICE_SCRIPTS)/route_detail.tcl)
+
+$(TOP_DIR)/9_final.odb: $(TOP_DIR)/8_2_route.odb $(SLICE_SCRIPTS)/finish.tcl
+	$(call top_stage,$<,$@,$(SLICE_SCRIPTS)/finish.tcl)
+
+# timing repair on the routed database, the last stage
+$(TOP_DIR)/10_eco.odb: $(TOP_DIR)/9_final.odb $(SLICE_SCRIPTS)/eco.tcl
+	$(call top_stage,$<,$@,$(SLICE_SCRIPTS)/eco.tcl)
+
+.PHONY: top-cts top-route top-final top-eco top-gds
+top-cts: $(TOP_DIR)/7_cts.odb
+top-route: $(TOP_DIR)/8_2_route.odb
+top-final: $(TOP_DIR)/9_final.odb
+top-eco: $(TOP_DIR)/10_eco.odb
+top-gds: $(TOP_DIR)/final.gds
+
+# GDS merge by the open tool: cell layouts and the slice's GDS over the final DEF
+TOP_GDS_FILES = $(foreach vt,$(TOP_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds) $(SLICE_DIR)/final.gds
+$(TOP_DIR)/final.def: $(TOP_DIR)/10_eco.odb
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(SLICE_DIR)/final.gds $(SLICE_SCRIPTS)/merge_gds.py
+	klayout -b -r $(SLICE_SCRIPTS)/merge_gds.py -rd design=$< -rd lefs="$(TOP_LEFS)" -rd gds="$(TOP_GDS_FILES)" \
+		-rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd empty="fake*" -rd out=$@ > $(basename $@).gds.log 2>&1
+
+# scan shift simulation of a top stage with the netlists of the four slices inside, every chain at once:
+# make top-scan-sim TOP_SCAN_STAGE=6_3_place SLICE_SCAN_STAGE=5_3_place
+TOP_SCAN_STAGE ?= 6_3_place
+TOP_SCAN = $(SCAN_SIM_DIR)/tso_top/$(TOP_SCAN_STAGE)/slice_$(SLICE_SCAN_STAGE)
+TOP_CHAINS := $(shell sed -n 's/.*int TOP_CHAINS = \([0-9]*\);.*/\1/p' rtl/tso_pkg.sv)
+ALL_CHAINS := $(shell expr $(TOP_CHAINS) + 4 \* $(SLICE_CHAINS))
+
+$(SCAN_SIM_DIR)/tso_top/%/netlist.v: $(TOP_DIR)/%.odb scripts/scan_netlist.tcl
+	mkdir -p $(dir $@)
+	STAGE_IN=$< NETLIST_OUT=$@ $(call run_layout,scripts/scan_netlist.tcl,$(basename $@).log)
+
+$(TOP_SCAN)/chains_pkg.sv: $(TOP_DIR)/$(TOP_SCAN_STAGE).odb $(SLICE_DIR)/$(SLICE_SCAN_STAGE).odb scripts/scan_chains.py
+	mkdir -p $(dir $@)
+	python3 scripts/scan_chains.py $(TOP_DIR)/$(TOP_SCAN_STAGE).def --block $(SLICE_DIR)/$(SLICE_SCAN_STAGE).def \
+		--json $(dir $@)chains.json --package $@ > $(dir $@)chains.txt || (cat $(dir $@)chains.txt; false)
+
+top_scan_inputs = $(SCAN_SIM_DIR)/tso_top/$(TOP_SCAN_STAGE)/netlist.v $(SLICE_SCAN)/netlist.v $(TOP_SCAN)/chains_pkg.sv \
+	$(call scan_cell_models,$(SLICE_VT) $(TOP_VT)) tb/scan_shift_tb.sv
+top_scan_files = $(call scan_cell_models,$(SLICE_VT) $(TOP_VT)) $(call asap7_macro_models,$(SLICE_MACROS) $(TOP_MACROS)) $(SLICE_SCAN)/netlist.v $(1) \
+	$(TOP_SCAN)/chains_pkg.sv tb/scan_shift_tb.sv
+top_scan_sim = timeout $(SCAN_SIM_TIMEOUT) \
+	$(call simulate_netlist,$(1),scan_shift_tb,$(SCAN_SIM_SEED),SCAN_DESIGN=tso_top,$(2))
+
+.PHONY: top-scan-sim top-scan-sim-bad
+top-scan-sim: $(top_scan_inputs)
+	cat $(TOP_SCAN)/chains.txt
+	$(call scan_files,$(call top_scan_files,$(SCAN_SIM_DIR)/tso_top/$(TOP_SCAN_STAGE)/netlist.v),$(TOP_SCAN)/files.f)
+	$(call top_scan_sim,$(TOP_SCAN)/files.f,$(TOP_SCAN)/shift.log) || (grep "^FAIL" $(TOP_SCAN)/shift.log; false)
+	grep "^scan shift passed: $(ALL_CHAINS) chains" $(TOP_SCAN)/shift.log
+
+# the same miswiring as at the slice, on two of the top's own chains
+top-scan-sim-bad: $(top_scan_inputs) scripts/scan_miswire.py
+	mkdir -p $(TOP_SCAN)/bad
+	python3 scripts/scan_miswire.py $(SCAN_SIM_DIR)/tso_top/$(TOP_SCAN_STAGE)/netlist.v --chains $(TOP_SCAN)/chains.json \
+		-o $(TOP_SCAN)/bad/netlist.v | tee $(TOP_SCAN)/bad/miswire.txt
+	$(call scan_files,$(call top_scan_files,$(TOP_SCAN)/bad/netlist.v),$(TOP_SCAN)/bad/files.f)
+	! $(call top_scan_sim,$(TOP_SCAN)/bad/files.f,$(TOP_SCAN)/bad/shift.log)
+	grep "^FAIL" $(TOP_SCAN)/bad/shift.log
+	test $$(grep -c "^FAIL chain" $(TOP_SCAN)/bad/shift.log) -eq 2
+	grep -q "scan shift failed: 2 of $(ALL_CHAINS) chains" $(TOP_SCAN)/bad/shift.log
+
+# flat timing: the top linked with the four slices' netlists and each level's extracted parasitics, one session
+# for each mode and corner. By default it reads what the sign-off command wrote for each level.
+FLAT_DESIGN ?= tso_top
+FLAT_DIR ?= build/flat_timing
+FLAT_MODES ?= func shift capture
+FLAT_CORNERS ?= SS FF
+FLAT_SDC_DIR ?= constraints/$(FLAT_DESIGN)
+FLAT_SLICES = u_slice0 u_slice1 u_slice2 u_slice3
+
+# A SPEF path holds % for the corner. A netlist can also be a layout database, such as $(SLICE_DIR)/8_final.odb
+# with FLAT_SLICE_SPEF=$(SLICE_DIR)/8_final.spef, and is then written out first.
+FLAT_SLICE_SIGNOFF ?= build/signoff/tso_slice
+FLAT_TOP_SIGNOFF ?= build/signoff/tso_top
+FLAT_SLICE_NETLIST ?= $(FLAT_SLICE_SIGNOFF)/layout/final.v
+FLAT_SLICE_SPEF ?= $(FLAT_SLICE_SIGNOFF)/parasitics/%.spef
+FLAT_TOP_NETLIST ?= $(FLAT_TOP_SIGNOFF)/layout/final.v
+FLAT_TOP_SPEF ?= $(FLAT_TOP_SIGNOFF)/parasitics/%.spef
+
+flat_netlist = $(if $(filter %.odb,$(1)),$(FLAT_DIR)/netlists/$(2).v,$(1))
+flat_write_netlist = $(if $(filter %.odb,$(1)),NETLIST_DB=$(1) NETLIST_OUT=$(FLAT_DIR)/netlists/$(2).v \
+	$(call run_layout,flow/flat_netlist.tcl,$(FLAT_DIR)/netlists/$(2).log))
+flat_lefs = $(ASAP7_TECH_LEF) $(call asap7_lefs,$(sort $(SLICE_VT) $(TOP_VT))) $(call asap7_macro_lefs,$(SLICE_MACROS) $(TOP_MACROS))
+flat_libs = $(call asap7_libs,$(1),$(sort $(SLICE_VT) $(TOP_VT))) $(call asap7_macro_libs,$(SLICE_MACROS) $(TOP_MACROS))
+ifeq ($(FLAT_DESIGN),tso_slice)
+flat_netlists = $(call flat_netlist,$(FLAT_SLICE_NETLIST),tso_slice)
+flat_spef = $(FLAT_SLICE_SPEF)
+flat_blocks =
+else
+flat_netlists = $(call flat_netlist,$(FLAT_SLICE_NETLIST),tso_slice) $(call flat_netlist,$(FLAT_TOP_NETLIST),tso_top)
+flat_spef = $(FLAT_TOP_SPEF)
+flat_blocks = $(foreach slice,$(FLAT_SLICES),$(slice) $(FLAT_SLICE_SPEF))
+endif
+flat_runs = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner)/figures.rpt))
+flat_mode = $(word 1,$(subst _, ,$*))
+flat_corner = $(word 2,$(subst _, ,$*))
+
+# Nothing here names a stage's database as a prerequisite, so that make never runs the flow of either level
+# from here. Every session therefore runs again on each call.
+.PHONY: flat-timing slice-flat-timing flat-netlists flat-timing-bad
+flat-timing: $(flat_runs)
+	python3 flow/flat_summary.py -o $(FLAT_DIR)/summary.txt $(flat_runs)
+
+slice-flat-timing:
+	$(MAKE) flat-timing FLAT_DESIGN=tso_slice FLAT_DIR=$(FLAT_DIR)/tso_slice
+
+flat-netlists:
+	mkdir -p $(FLAT_DIR)/netlists
+	$(call flat_write_netlist,$(FLAT_SLICE_NETLIST),tso_slice)
+	$(if $(filter tso_top,$(FLAT_DESIGN)),$(call flat_write_netlist,$(FLAT_TOP_NETLIST),tso_top))
+
+$(FLAT_DIR)/%/figures.rpt: flat-netlists flow/flat_timing.tcl
+	rm -rf $(dir $@)
+	FLAT_TOP=$(FLAT_DESIGN) FLAT_MODE=$(flat_mode) FLAT_CORNER=$(flat_corner) FLAT_REPORTS=$(dir $@) \
+		FLAT_SDC=$(FLAT_SDC_DIR)/$(flat_mode).sdc FLAT_LEFS="$(flat_lefs)" FLAT_LIBS="$(call flat_libs,$(flat_corner))" \
+		FLAT_NETLISTS="$(flat_netlists)" FLAT_SPEF=$(subst %,$(flat_corner),$(flat_spef)) \
+		FLAT_BLOCKS="$(subst %,$(flat_corner),$(flat_blocks))" \
+		$(call run_layout,flow/flat_timing.tcl,$(FLAT_DIR)/$*.log)
+
+# Bad inputs on the slice alone, each of which must stop the flat timing for its own reason: a SPEF that is
+# not there, a SPEF that keeps only its first net, func.sdc with its period cut to 600 ps, and a figures report
+# with a line gone.
+FLAT_BAD = $(FLAT_DIR)/bad
+flat_bad_run = $(MAKE) flat-timing FLAT_DESIGN=tso_slice FLAT_MODES=func FLAT_CORNERS=SS
+
+flat-timing-bad:
+	rm -rf $(FLAT_BAD)
+	mkdir -p $(FLAT_BAD)/sdc
+	! $(flat_bad_run) FLAT_DIR=$(FLAT_BAD)/missing FLAT_SLICE_SPEF=$(FLAT_BAD)/none.spef > $(FLAT_BAD)/missing.log 2>&1
+	grep "missing input $(FLAT_BAD)/none.spef" $(FLAT_BAD)/missing/func_SS.log
+	awk '/^\*D_NET/ && nets++ {exit} {print}' $(subst %,SS,$(FLAT_SLICE_SPEF)) > $(FLAT_BAD)/one_net.spef
+	! $(flat_bad_run) FLAT_DIR=$(FLAT_BAD)/one_net FLAT_SLICE_SPEF=$(FLAT_BAD)/one_net.spef > $(FLAT_BAD)/one_net.log 2>&1
+	grep "^FAIL func SS has [1-9][0-9]* loaded drivers without parasitics" $(FLAT_BAD)/one_net/summary.txt
+	cp constraints/tso_slice/func.sdc constraints/tso_slice/interface.sdc $(FLAT_BAD)/sdc/
+	sed -i 's/^set core_period 941.176$$/set core_period 600/' $(FLAT_BAD)/sdc/func.sdc
+	grep -q "^set core_period 600$$" $(FLAT_BAD)/sdc/func.sdc
+	! $(flat_bad_run) FLAT_DIR=$(FLAT_BAD)/period FLAT_SDC_DIR=$(FLAT_BAD)/sdc > $(FLAT_BAD)/period.log 2>&1
+	grep "^FAIL func SS setup WNS" $(FLAT_BAD)/period/summary.txt
+	sed '/^tns max/d' $(FLAT_BAD)/period/func_SS/figures.rpt > $(FLAT_BAD)/cut.rpt
+	! python3 flow/flat_summary.py -o $(FLAT_BAD)/cut.txt $(FLAT_BAD)/cut.rpt
+	grep "^FAIL cannot read setup_tns" $(FLAT_BAD)/cut.txt

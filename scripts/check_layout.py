@@ -158,6 +158,38 @@ def check_utilization(design, masters, args, report):
            f"{percent:.1f}% of a {core_area:.0f} um2 core, {args.stage} bound {low:g} to {high:g}%")
 
 
+def standard_cells(design, masters):
+    # placed cells of the rows, without macros, taps and fill
+    cells = []
+    taps = fill = 0
+    for component in design["components"].values():
+        kind = masters[component["master"]]["class"]
+        if component["place"] is None or not kind.startswith("CORE"):
+            continue
+        if kind.endswith("WELLTAP"):
+            taps += 1
+        elif kind.endswith("SPACER"):
+            fill += 1
+        else:
+            cells.append(component["master"])
+    return cells, taps, fill
+
+
+def check_cells(design, masters, args, report):
+    cells, taps, fill = standard_cells(design, masters)
+    print(f"FIGURE standard cells: {len(cells)} placed, besides {taps} taps and {fill} fill cells")
+    area = {master: masters[master]["size"][0] * masters[master]["size"][1] for master in set(cells)}
+    total = sum(area[master] for master in cells)
+    slvt = [master for master in cells if fnmatch.fnmatchcase(master, args.slvt_cells)]
+    percent = 100.0 * sum(area[master] for master in slvt) / total if total else 0.0
+    detail = (f"{percent:.1f}% of {total:.1f} um2 of standard cells, "
+              f"{len(slvt)} of {len(cells)} cells ({100.0 * len(slvt) / max(len(cells), 1):.1f}%)")
+    if args.slvt_limit is None:
+        print(f"FIGURE SLVT share: {detail}")
+    else:
+        report("SLVT share", bool(cells) and percent <= args.slvt_limit, f"{detail}, limit {args.slvt_limit:g}%")
+
+
 def check_pins(design, args, report):
     low_x, low_y, high_x, high_y = design["die"]
     wrong = []
@@ -327,6 +359,9 @@ def main():
     parser.add_argument("--max-layer", default="M6")
     parser.add_argument("--side", action="append", default=[], metavar="EDGE:PATTERN,...")
     parser.add_argument("--keepout", type=float, nargs=2, metavar=("WIDTH_SHARE", "HEIGHT_SHARE"))
+    parser.add_argument("--slvt-limit", type=float, metavar="PERCENT",
+                        help="most of the standard-cell area, taps and fill left out, that SLVT cells may take")
+    parser.add_argument("--slvt-cells", default="*_ASAP7_75t_SL", metavar="PATTERN")
     args = parser.parse_args()
     args.sides = {}
     for rule in args.side:
@@ -348,6 +383,7 @@ def main():
 
     if args.utilization is not None:
         check_utilization(design, masters, args, report)
+    check_cells(design, masters, args, report)
     check_pins(design, args, report)
     check_macros(design, masters, report)
     check_layers(design, args, report)

@@ -3,7 +3,8 @@ design = "designs/tso_slice.json"
 
 [files]
 synth = "build/tso_slice/synth/synth.v"
-def = "build/tso_slice/placed.def"
+def = "build/tso_slice/final.def"
+gds = "build/tso_slice/final.gds"
 
 [[mode]]
 name = "func"
@@ -52,3 +53,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# tkeep is contiguous from byte 0, so the slice keeps only the index of the last valid byte, for which
+# bit 0 carries nothing
+[[allow]]
+what = "unread_input"
+names = ["in_keep[0]"]
+reason = "tkeep is contiguous from byte 0 and the slice stores the index of the last valid byte, so bit 0 is never needed"

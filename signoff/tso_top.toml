@@ -4,7 +4,8 @@ patience = 4
 
 [files]
 synth = "build/tso_top/synth/synth.v"
-def = "build/tso_top/placed.def"
+def = "build/tso_top/final.def"
+gds = "build/tso_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -33,6 +34,7 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 [[macro]]
 name = "tso_slice"
 lef = "build/tso_top/views/tso_slice.lef"
+gds = "build/tso_slice/final.gds"
 lib = { slow = "build/tso_top/views/tso_slice_slow.lib", typical = "build/tso_top/views/tso_slice_typical.lib", fast = "build/tso_top/views/tso_slice_fast.lib" }
 
 [[inserted]]

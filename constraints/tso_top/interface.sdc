@@ -1,6 +1,9 @@
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
+# The slices' views state no slew limit on their outputs, so the kit cells' own limit is set on the
+# whole level, and the wires from the slice pins are buffered beside them.
+set_max_transition 320 [current_design]
 
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival $core_clock]
@@ -51,11 +54,18 @@ set_output_delay {*}$core_outside -max [expr {0.40 * $core_period}] [get_ports s
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 
 # resets
-set resets [get_ports {rst_n s_axil_aresetn}]
-set_input_delay {*}$core_outside -max [expr {0.40 * $core_period}] $resets
-set_input_delay {*}$core_outside -min 0 $resets
 # Both resets are asserted asynchronously and only enter their own two-stage synchronizers, which resolve
-# them. The bound keeps each wire within the period that its port delay counts in.
+# them. The bound ignores the tree's latency, so in functional operation their input delay counts from
+# the clock's edge rather than from the mean arrival at the registers, which would count the latency in
+# once more. In test the tester drives them on the scan clock.
+set resets [get_ports {rst_n s_axil_aresetn}]
+if {$core_clock eq "core_clk"} {
+    set_input_delay -clock $core_clock -max [expr {0.40 * $core_period}] $resets
+    set_input_delay -clock $core_clock -min 0 $resets
+} else {
+    set_input_delay {*}$core_outside -max [expr {0.40 * $core_period}] $resets
+    set_input_delay {*}$core_outside -min 0 $resets
+}
 set_max_delay -ignore_clock_latency -from $resets $core_period
 # hold is cut because a reset edge may come at any time
 set_false_path -hold -from $resets

@@ -15,7 +15,6 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 save_stage
-write_def [file join [file dirname $::env(STAGE_OUT)] final.def]
 
 # final timing on extracted wires, read into each corner
 set spef [file rootname $::env(STAGE_OUT)].spef

@@ -4,10 +4,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement
 
 # slew, load and fanout, then setup
-# Setup repair goes on past ends that it can't close, so that one input far out of reach leaves the
-# others repaired.
 repair_design
-set_opt_config -close_reachable 1
 repair_timing -setup
 
 detailed_placement

@@ -24,6 +24,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(PNR_DONT_USE)
+source $::env(LAYOUT_OPTIONS)
 
 proc save_stage {} {
     write_db $::env(STAGE_OUT)

@@ -7,8 +7,8 @@ DIEAREA ( 0 0 ) ( 60000 50000 ) ;
 ROW ROW_0 asap7sc7p5t 1080 1080 N DO 1000 BY 1 STEP 54 0 ;
 COMPONENTS 4 ;
     - bank fakeram7_64x256 + FIXED ( 10000 2000 ) E ;
-    - flop_a SDFHx1_ASAP7_75t_R + PLACED ( 2000 1080 ) N ;
-    - flop_b SDFHx1_ASAP7_75t_R + PLACED ( 3000 1080 ) N ;
+    - flop_a SDFHx1_ASAP7_75t_SL + PLACED ( 2000 1080 ) N ;
+    - flop_b SDFHx1_ASAP7_75t_SL + PLACED ( 3000 1080 ) N ;
     - out_buffer BUFx2_ASAP7_75t_R + PLACED ( 4000 1080 ) N ;
 END COMPONENTS
 PINS 4 ;
