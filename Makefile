@@ -14,6 +14,7 @@ help:
 	@echo "make ci        what CI runs on every landing"
 	@echo "make bench     the bench at both levels"
 	@echo "make model     the protocol models (outside CI)"
+	@echo "make signoff   both levels to GDS, the sign-off command and the own checks (outside CI)"
 
 lock:
 	signoff lock
@@ -39,7 +40,52 @@ ci-slice: slice-place slice-check slice-check-bad slice-equiv $(SLICE_DIR)/place
 ci-top: top-views top-synth
 	signoff run signoff/tso_top.toml --early $(TOP_DIR)/synth/synth.v --out $(CI_OUT)/top_early
 
-# the README's picture, drawn from the placed top and scaled down
+# the README's pictures, drawn from the routed levels and scaled down
 .PHONY: readme-picture
-readme-picture: $(TOP_DIR)/placed.png
-	convert $< -resize 640x doc/images/tso_top_placed.png
+readme-picture: $(TOP_DIR)/final.png $(SLICE_DIR)/final.png
+	convert $(TOP_DIR)/final.png -resize 640x doc/images/tso_top_final.png
+	convert $(SLICE_DIR)/final.png -resize 960x doc/images/tso_slice_final.png
+
+# short four-state simulation of the RTL: no control output may be unknown once reset has acted, and the
+# run without reset must fail
+XCHECK_DIR = build/xcheck
+# the clock gate cell comes from the kit's models
+XCHECK_FILES = $(filter-out tb/%,$(TOP_RTL)) tb/tso_xcheck_tb.sv \
+	-v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+.PHONY: xcheck xcheck-bad
+xcheck:
+	mkdir -p $(XCHECK_DIR)
+	printf '%s\n' $(XCHECK_FILES) > $(XCHECK_DIR)/files.f
+	$(call simulate,$(XCHECK_DIR)/files.f,tso_xcheck_tb,1,$(XCHECK_DIR)/xcheck.log) || (tail -20 $(XCHECK_DIR)/xcheck.log; false)
+	grep "^xcheck passed" $(XCHECK_DIR)/xcheck.log
+
+xcheck-bad:
+	mkdir -p $(XCHECK_DIR)
+	printf '%s\n' $(XCHECK_FILES) +no_reset > $(XCHECK_DIR)/files_bad.f
+	! $(call simulate,$(XCHECK_DIR)/files_bad.f,tso_xcheck_tb,1,$(XCHECK_DIR)/xcheck_bad.log)
+	grep "^xcheck failed" $(XCHECK_DIR)/xcheck_bad.log
+
+# sign-off: both levels from the RTL to GDS, the command at each level (the slice first, since the top's
+# run reads the slice's), then the project's own checks on the final layouts. Every step runs even when
+# an earlier one fails, and build/signoff/summary.txt lists each with its result.
+SIGNOFF_STEPS = signoff-slice signoff-top slice-check-final top-check-final slice-check-bad \
+	slice-scan-sim slice-scan-sim-bad top-scan-sim top-scan-sim-bad xcheck xcheck-bad flat-timing flat-timing-bad
+FINAL_STAGES = SLICE_SCAN_STAGE=9_eco TOP_SCAN_STAGE=10_eco
+
+.PHONY: signoff signoff-slice signoff-top
+signoff:
+	$(MAKE) top-gds
+	mkdir -p build/signoff
+	rm -f build/signoff/summary.txt
+	for step in $(SIGNOFF_STEPS); do \
+		if $(MAKE) $$step $(FINAL_STAGES) > build/signoff/$$step.log 2>&1; then result=PASS; else result=FAIL; fi; \
+		echo "$$result $$step" | tee -a build/signoff/summary.txt; \
+	done
+	! grep -q "^FAIL" build/signoff/summary.txt
+
+signoff-slice: $(SLICE_DIR)/final.gds
+	signoff run signoff/tso_slice.toml -j $(THREADS)
+
+signoff-top: $(TOP_DIR)/final.gds
+	signoff run signoff/tso_top.toml -j $(THREADS)

@@ -90,6 +90,10 @@ scan and test_mode     40%     4 ns in test modes  not critical
 
 Every port of either level is registered next to its pin, except the clock, the resets, s_axil_aclken and the scan ports, so the time left inside covers one register's clock-to-output or setup and the wire to the pin.
 
+Cells come from the RVT and LVT libraries. SLVT cells may take at most 25% of each level's standard cells by count (taps and fill excluded) in the base revision, so that the ECO revision stays within 35%.
+
+The slice's timing views lump the wire behind each output pin at its driver, so the slice holds its outputs to a 100 ps slew, which puts the last driver of every output beside its pin. The top holds every net to the kit cells' limit of 320 ps. The clock tree builder of the top reads the slices' insertion delay from their views (their minimum and maximum clock tree paths) and balances the slices' clock pins with it. The descriptor tables are hung on the top's register tree after it is built rather than on a tree of their own.
+
 Inside a slice, the known critical paths are the carry loop through the state macros' read data and the forward select (about 240 ps of macro clock-to-output with derate, a 4:1 macro select, the forward select and a 32-bit add), the pair select and chained merge of the buffer read, and the tracker match into the read address. Each of these has a register stage of its own in the table above.
 
 Floorplan

@@ -43,6 +43,12 @@ read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(FLAT_SPEF)
 
+# Port budgets count from the mean clock arrival at the registers, which here takes in the slices' registers
+# as well as the top's, so a port path times against another reference than the top's own sign-off, which
+# judges them. Only paths between registers and macros are judged here.
+set_false_path -from [all_inputs]
+set_false_path -to [all_outputs]
+
 # unannotated drivers
 # A driver without loads (an unread input, an adder's spare carry) has no wire to extract, so only loaded ones count.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }

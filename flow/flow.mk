@@ -108,7 +108,7 @@ $(SLICE_DIR)/5_2_stitch.odb: $(SLICE_DIR)/5_1_global.odb $(SLICE_SCRIPTS)/scan_s
 $(SLICE_DIR)/5_3_place.odb: $(SLICE_DIR)/5_2_stitch.odb $(SLICE_SCRIPTS)/place_detail.tcl
 	$(call slice_stage,$<,$@,$(SLICE_SCRIPTS)/place_detail.tcl)
 
-.PHONY: slice-synth slice-scan slice-floorplan slice-pdn slice-place slice-picture slice-check slice-check-bad
+.PHONY: slice-synth slice-scan slice-floorplan slice-pdn slice-place slice-picture slice-check slice-check-final slice-check-bad
 slice-synth: $(SLICE_DIR)/synth/synth.v
 slice-scan: $(SLICE_DIR)/2_scan.odb
 slice-floorplan: $(SLICE_DIR)/3_floorplan.odb
@@ -125,12 +125,16 @@ comma := ,
 slice-check: $(SLICE_DIR)/5_3_place.odb
 	$(slice_check) --stage placed $(SLICE_DIR)/placed.def
 
+slice-check-final: $(SLICE_DIR)/final.def
+	$(slice_check) --stage routed $(SLICE_DIR)/final.def
+
 # The hand-written bad layout must fail every check, the top's keep-out included.
 slice-check-bad:
 	mkdir -p $(SLICE_DIR)
-	! $(slice_check) --keepout 0.2 0.25 tests/cases/check_layout_bad.def > $(SLICE_DIR)/check_layout_bad.txt
+	! $(slice_check) --keepout 0.2 0.25 --channel-master fakeram7_64x256 --channel-count 2 \
+		tests/cases/check_layout_bad.def > $(SLICE_DIR)/check_layout_bad.txt
 	cat $(SLICE_DIR)/check_layout_bad.txt
-	test $$(grep -c "^FAIL" $(SLICE_DIR)/check_layout_bad.txt) -eq 7
+	test $$(grep -c "^FAIL" $(SLICE_DIR)/check_layout_bad.txt) -eq 8
 
 # pictures of a stage, by the open tool: make build/tso_slice/3_floorplan.png
 $(SLICE_DIR)/placed.def: $(SLICE_DIR)/5_3_place.odb

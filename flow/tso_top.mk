@@ -112,8 +112,9 @@ top-pins: $(TOP_DIR)/5_pins.odb
 top-place: $(TOP_DIR)/6_3_place.odb
 
 # pictures and the early sign-off check of the placed top
-$(TOP_DIR)/placed.png: $(TOP_DIR)/6_3_place.odb $(TOP_SCRIPTS)/picture.tcl
-	PICTURE_DEF=$(TOP_DIR)/placed.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
+$(TOP_DIR)/placed.def: $(TOP_DIR)/6_3_place.odb
+$(TOP_DIR)/placed.png $(TOP_DIR)/final.png: $(TOP_DIR)/%.png: $(TOP_DIR)/%.def $(TOP_SCRIPTS)/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit $(TOP_SCRIPTS)/picture.tcl > $(basename $@).log 2>&1
 
 .PHONY: top-picture top-early
@@ -127,12 +128,17 @@ TOP_WEST_PINS = s_eng*
 TOP_EAST_PINS = m_mac*
 TOP_NORTH_PINS = s_post_* m_cpl_* s_axil_* clk rst_n scan_* test_mode
 
-.PHONY: top-check
+top_check = python3 scripts/check_layout.py --lef $(TOP_LEFS) $(call asap7_lefs,SLVT) --chain-limit 400 --max-layer M7 \
+	--keepout 0.2 0.25 --slvt-limit $(SLVT_LIMIT) --channel-master tso_slice --channel-count 4 --channel-limit 12 \
+	--side "west:$(subst $(space),$(comma),$(TOP_WEST_PINS))" --side "east:$(subst $(space),$(comma),$(TOP_EAST_PINS))" \
+	--side "north:$(subst $(space),$(comma),$(TOP_NORTH_PINS))"
+
+.PHONY: top-check top-check-final
 top-check: $(TOP_DIR)/6_3_place.odb $(TOP_DIR)/placed.def
-	python3 scripts/check_layout.py --lef $(TOP_LEFS) $(call asap7_lefs,SLVT) --chain-limit 400 --max-layer M7 \
-		--keepout 0.2 0.25 --slvt-limit $(SLVT_LIMIT) \
-		--side "west:$(subst $(space),$(comma),$(TOP_WEST_PINS))" --side "east:$(subst $(space),$(comma),$(TOP_EAST_PINS))" \
-		--side "north:$(subst $(space),$(comma),$(TOP_NORTH_PINS))" --stage placed $(TOP_DIR)/placed.def
+	$(top_check) --stage placed $(TOP_DIR)/placed.def
+
+top-check-final: $(TOP_DIR)/final.def
+	$(top_check) --stage routed $(TOP_DIR)/final.def
 
 # clock tree, routing and GDS
 $(TOP_DIR)/%: export MIN_CLOCK_LAYER = M4

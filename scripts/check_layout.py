@@ -180,10 +180,12 @@ def check_cells(design, masters, args, report):
     print(f"FIGURE standard cells: {len(cells)} placed, besides {taps} taps and {fill} fill cells")
     area = {master: masters[master]["size"][0] * masters[master]["size"][1] for master in set(cells)}
     total = sum(area[master] for master in cells)
+    # the limit counts cells; the area share is printed beside it
     slvt = [master for master in cells if fnmatch.fnmatchcase(master, args.slvt_cells)]
-    percent = 100.0 * sum(area[master] for master in slvt) / total if total else 0.0
-    detail = (f"{percent:.1f}% of {total:.1f} um2 of standard cells, "
-              f"{len(slvt)} of {len(cells)} cells ({100.0 * len(slvt) / max(len(cells), 1):.1f}%)")
+    percent = 100.0 * len(slvt) / len(cells) if cells else 0.0
+    area_percent = 100.0 * sum(area[master] for master in slvt) / total if total else 0.0
+    detail = (f"{len(slvt)} of {len(cells)} cells ({percent:.1f}%), "
+              f"{area_percent:.1f}% of {total:.1f} um2 of standard cells")
     if args.slvt_limit is None:
         print(f"FIGURE SLVT share: {detail}")
     else:
@@ -258,6 +260,21 @@ def check_keepout(design, masters, args, report):
     report("keep-out", not inside and not routed,
            f"{len(inside)} cells ({', '.join(inside[:3])}) and {len(set(routed))} nets below M6 in it"
            if inside or routed else f"{region[2] - region[0]:.1f} x {region[3] - region[1]:.1f} um clear")
+
+
+def check_channels(design, masters, args, report):
+    # the gaps between a stack of hardened blocks, each next to the one below it
+    units = design["units"]
+    boxes = sorted(box_of(component, masters, units) for component in design["components"].values()
+                   if component["master"] == args.channel_master and component["place"] is not None)
+    problems = []
+    if len(boxes) != args.channel_count:
+        problems.append(f"{len(boxes)} placed {args.channel_master}, not {args.channel_count}")
+    boxes.sort(key=lambda box: box[1])
+    gaps = [upper[1] - lower[3] for lower, upper in zip(boxes, boxes[1:])]
+    problems += [f"channel of {gap:.2f} um" for gap in gaps if gap < 0 or gap > args.channel_limit]
+    report("channels", not problems,
+           "; ".join(problems) or f"{len(gaps)} channels of {min(gaps):.2f} to {max(gaps):.2f} um, limit {args.channel_limit}")
 
 
 def check_chains(design, masters, args, report):
@@ -360,8 +377,11 @@ def main():
     parser.add_argument("--side", action="append", default=[], metavar="EDGE:PATTERN,...")
     parser.add_argument("--keepout", type=float, nargs=2, metavar=("WIDTH_SHARE", "HEIGHT_SHARE"))
     parser.add_argument("--slvt-limit", type=float, metavar="PERCENT",
-                        help="most of the standard-cell area, taps and fill left out, that SLVT cells may take")
+                        help="most of the standard cells, taps and fill left out, that may be SLVT")
     parser.add_argument("--slvt-cells", default="*_ASAP7_75t_SL", metavar="PATTERN")
+    parser.add_argument("--channel-master", metavar="MACRO", help="hardened block stacked with channels between")
+    parser.add_argument("--channel-count", type=int, default=4)
+    parser.add_argument("--channel-limit", type=float, default=12.0, metavar="UM")
     args = parser.parse_args()
     args.sides = {}
     for rule in args.side:
@@ -389,6 +409,8 @@ def main():
     check_layers(design, args, report)
     if args.keepout:
         check_keepout(design, masters, args, report)
+    if args.channel_master:
+        check_channels(design, masters, args, report)
     check_chains(design, masters, args, report)
     return 1 if failures else 0
 

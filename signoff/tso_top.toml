@@ -49,3 +49,9 @@ scheme = "synchroniser"
 from = ["rst_n", "s_axil_aresetn"]
 modes = ["func"]
 reason = "asynchronous reset inputs, each synchronized on its own clock"
+
+# bits 95:80 of a post are reserved and ignored
+[[allow]]
+what = "unread_input"
+names = ["s_post_data[80]", "s_post_data[81]", "s_post_data[82]", "s_post_data[83]", "s_post_data[84]", "s_post_data[85]", "s_post_data[86]", "s_post_data[87]", "s_post_data[88]", "s_post_data[89]", "s_post_data[90]", "s_post_data[91]", "s_post_data[92]", "s_post_data[93]", "s_post_data[94]", "s_post_data[95]"]
+reason = "bits 95:80 of the send descriptor are reserved, and the unit ignores them"

@@ -5,6 +5,10 @@ if {![info exists ::env(SDC_NO_DRIVERS)]} {
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 5 [all_outputs]
+# The slice's timing view lumps the wire behind each output at its driver, so a port driven from across
+# the slice shows twice its real slew at the top. A tight slew on the outputs makes repair put the last
+# driver beside the pin.
+set_max_transition 100 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival $clock]

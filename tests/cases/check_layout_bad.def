@@ -5,8 +5,9 @@ DESIGN check_layout_bad ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 60000 50000 ) ;
 ROW ROW_0 asap7sc7p5t 1080 1080 N DO 1000 BY 1 STEP 54 0 ;
-COMPONENTS 4 ;
+COMPONENTS 5 ;
     - bank fakeram7_64x256 + FIXED ( 10000 2000 ) E ;
+    - bank_b fakeram7_64x256 + FIXED ( 10000 60000 ) N ;
     - flop_a SDFHx1_ASAP7_75t_SL + PLACED ( 2000 1080 ) N ;
     - flop_b SDFHx1_ASAP7_75t_SL + PLACED ( 3000 1080 ) N ;
     - out_buffer BUFx2_ASAP7_75t_R + PLACED ( 4000 1080 ) N ;
