@@ -78,7 +78,8 @@
       "+test=posts +seed=8",
       "+test=core_reset +seed=9",
       "+test=axil_reset +seed=10",
-      "+test=registers +seed=11"
+      "+test=registers +seed=11",
+      "+test=occupancy +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1505,7 +1505,7 @@ module tso_tb;
   endtask
 
   // engines try to hold more than the window; the expected segment must still enter
-  task automatic window_phase(int port, int waiting, int beats);
+  task automatic window_phase(int port, int waiting, int beats, int lead_beats = 0);
     tso_send send;
     int admitted;
     int sent;
@@ -1513,6 +1513,16 @@ module tso_tb;
     int last_sent;
     int taken;
     bit [31:0] value;
+
+    // A lead segment that is not a multiple of 8 beats moves the later ones off
+    // bank 0, so that each of them spans every stripe it was counted for and the
+    // expected one takes the last free stripe.
+    if (lead_beats > 0) begin
+      send = plan_send(port, feed_conns[port][0], 1, lead_beats, lead_beats, 0);
+      force_segment(port, send.segments[0]);
+      wait_completed(send);
+    end
+
     send = new_send(port, feed_conns[port][0], waiting + 1);
     send.segments.push_back(make_segment(send, 0, MAX_FRAME_BEATS));
     for (int i = 1; i <= waiting; i++)
@@ -1580,7 +1590,7 @@ module tso_tb;
     expect_overrun_possible(4'b0010);
     window_phase(1, 31, 1);
     expect_overrun_possible(4'b0100);
-    window_phase(2, 9, 56);
+    window_phase(2, 9, 56, 1);
 
     // in-window traffic afterwards refuses nothing
     for (int e = 0; e < PORTS; e++)
@@ -1598,6 +1608,83 @@ module tso_tb;
     start_feeder();
     tick(1500);
     stop_feeder();
+  endtask
+
+  // Short segments fill the window, the expected one enters behind them, and
+  // longer ones of unlike lengths wait at the crossbar until the short ones
+  // leave. Entries are taken lowest first, so the first longer segment waits in
+  // the entry just above the expected one's, or one higher with 28 short ones.
+  task automatic tracker_fill(int port, int shorts);
+    tso_send send;
+    int longer;
+    int offset;
+    longer = 5;
+    offset = random_source.range(0, 5);
+    send = new_send(port, feed_conns[port][0], 1 + shorts + longer);
+    send.segments.push_back(make_segment(send, 0, MAX_FRAME_BEATS));
+    for (int i = 1; i <= shorts; i++)
+      send.segments.push_back(make_segment(send, i, random_source.range(1, 2)));
+
+    // 3 to 8 beats, still two stripes each, and no two alike
+    for (int k = 0; k < longer; k++)
+      send.segments.push_back(make_segment(send, shorts + 1 + k, 3 + (offset + 5 * k) % 6));
+    foreach (send.segments[i])
+      plan_order[port].push_back(send.segments[i]);
+    send.post_after = cycle;
+    post_queue.push_back(send);
+    wait_accepted(send);
+    tick(40);
+
+    for (int i = 1; i <= shorts; i++)
+      force_segment((i - 1) % 3, send.segments[i]);
+    for (int i = 1; i <= shorts; i++)
+      wait_sent(send.segments[i]);
+    force_segment(3, send.segments[0]);
+    while (send.segments[0].engine_first_cycle < 0)
+      tick();
+    tick(8);
+    for (int i = shorts + 1; i < send.segments.size(); i++)
+      force_segment((i - 1) % 3, send.segments[i]);
+    model.event_must(port, STATUS_OVERRUN);
+    wait_completed(send, 6000);
+  endtask
+
+  // A segment of the next send waits while the current send takes well over
+  // the 64 stripes of the buffer, so every other stripe is reused around it.
+  task automatic held_over(int port);
+    tso_send current;
+    tso_send next;
+    current = plan_send(port, feed_conns[port][0], 64, 1, 16, 0);
+    next = plan_send(port, feed_conns[port][0], 2, 1, 16, 0);
+    wait_accepted(next);
+    tick(20);
+    force_segment(port, next.segments[1]);
+    foreach (current.segments[i])
+      force_segment(port, current.segments[i]);
+    force_segment(port, next.segments[0]);
+    wait_completed(next, 8000);
+  endtask
+
+  // the tracker and the buffer at their limits on every port
+  task automatic test_occupancy();
+    setup_connections(1);
+    expect_overrun_possible(4'hF);
+    for (int p = 0; p < PORTS; p++) begin
+      tracker_fill(p, 27);
+      tracker_fill(p, 28);
+    end
+    fork
+      held_over(0);
+      held_over(1);
+      held_over(2);
+      held_over(3);
+    join
+    settle();
+    expect_overrun_possible(0);
+    model.status_may = model.status_must;
+    check_register(REG_STATUS);
+    clear_status();
+    check_register(REG_STATUS);
   endtask
 
   // pauses inside segments that are cut through
@@ -1748,21 +1835,26 @@ module tso_tb;
 
   task automatic length_errors(int port);
     tso_send send;
-    send = new_send(port, feed_conns[port][0], 4);
+    send = new_send(port, feed_conns[port][0], 5);
     send.segments.push_back(make_segment(send, 0, 5));
     send.segments.push_back(make_segment(send, 1, 6, 7));
     send.segments.push_back(make_segment(send, 2, 9, 7));
     send.segments.push_back(make_segment(send, 3, 7));
+    send.segments.push_back(make_segment(send, 4, 2));
     lengthen(send.segments[0], 3);
     shorten(send.segments[1], 3);
     shorten(send.segments[2], 2);
     lengthen(send.segments[3], 2);
+
+    // a tail longer than any frame
+    lengthen(send.segments[4], 64);
     foreach (send.segments[i])
       plan_order[port].push_back(send.segments[i]);
     send.post_after = cycle;
     post_queue.push_back(send);
     wait_accepted(send);
     tick(30);
+    force_segment(port, send.segments[4]);
     force_segment(port, send.segments[3]);
     force_segment(port, send.segments[2]);
     force_segment(port, send.segments[0]);
@@ -1829,6 +1921,9 @@ module tso_tb;
   // connection state, carry and register writes
   task automatic test_connections();
     bit [63:0] value;
+    tso_segment chain_first[PORTS];
+    tso_segment chain_last[PORTS];
+    int chain_beats;
     setup_connections(4);
     for (int e = 0; e < PORTS; e++)
       engine_ports[e] = 1 << e;
@@ -1916,6 +2011,46 @@ module tso_tb;
     settle();
     for (int p = 0; p < PORTS; p++)
       read_connection(p, feed_conns[p][0], value);
+
+    // Back-to-back heads whose connections differ in one address bit of the
+    // same state macro, so that each write meets a read of its neighbor.
+    // Sends of 12 one-beat segments are long enough for the table to fetch the
+    // next send of all four ports in time, so the chain leaves without a gap.
+    feed_disorder_percent = 0;
+    for (int e = 0; e < PORTS; e++)
+      engine_paused[e] = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      int chain[$];
+      tso_send send;
+      for (int bank = 0; bank < 4; bank++) begin
+        int conn;
+        conn = bank * 128 + random_source.range(0, 127);
+        chain.push_back(conn);
+        for (int bit_index = 0; bit_index < 7; bit_index++) begin
+          conn ^= 1 << bit_index;
+          chain.push_back(conn);
+        end
+      end
+      foreach (chain[i]) begin
+        if (!model.connections[p][chain[i]].known)
+          configure_connection(p, chain[i]);
+        send = plan_send(p, chain[i], 12, 1, 1, 1);
+        if (i == 0)
+          chain_first[p] = send.segments[0];
+        chain_last[p] = send.segments[11];
+      end
+      chain_beats = 12 * chain.size();
+    end
+    while (post_queue.size() > 0 || post_current != null)
+      tick();
+    tick(40);
+    for (int e = 0; e < PORTS; e++)
+      engine_paused[e] = 0;
+    drain();
+    for (int p = 0; p < PORTS; p++)
+      if (chain_last[p].mac_last_cycle - chain_first[p].mac_first_cycle + 1 != chain_beats)
+        fail($sformatf("MAC %0d took %0d cycles for %0d one-beat segments that were all waiting", p,
+                       chain_last[p].mac_last_cycle - chain_first[p].mac_first_cycle + 1, chain_beats));
   endtask
 
   // posts, descriptor lists and completions
@@ -2272,6 +2407,78 @@ module tso_tb;
     start_feeder();
     tick(600);
     stop_feeder();
+    drain();
+
+    // counter reads that wait through a core reset, then traffic again
+    for (int p = 0; p < PORTS; p++)
+      read_across_reset(REG_DROPS + 4 * p);
+    read_across_reset(REG_POST_ERRORS);
+    read_across_reset(REG_STATUS);
+    for (int p = 0; p < PORTS; p++)
+      void'(plan_send(p, feed_conns[p][0], 3, 1, 20, 1));
+  endtask
+
+  // The counter read is taken while the response to an ID read waits untaken,
+  // so it starts only once the core is in reset and must answer SLVERR.
+  task automatic read_across_reset(bit [11:0] address);
+    int accepted;
+    int answered;
+    int waited;
+
+    axil_wait_edge();
+    s_axil_rready <= 0;
+    s_axil_arvalid <= 1;
+    s_axil_araddr <= REG_ID;
+    accepted = 0;
+    waited = 0;
+    while (accepted < 2 && waited < 60) begin
+      axil_wait_edge();
+      waited++;
+      if (s_axil_arvalid && s_axil_arready) begin
+        accepted++;
+        s_axil_arvalid <= accepted < 2;
+        s_axil_araddr <= address;
+      end
+    end
+    if (accepted < 2) begin
+      fail($sformatf("%s read behind an untaken response was not taken", register_name(address)));
+      s_axil_arvalid <= 0;
+      return;
+    end
+
+    rst_n <= 0;
+    core_quiet_at = -1;
+    core_ready_at = -1;
+    core_reset_first = cycle + 1;
+    core_reset_release = FOREVER;
+    tick(6);
+    model.core_reset();
+
+    axil_wait_edge();
+    s_axil_rready <= 1;
+    answered = 0;
+    waited = 0;
+    while (answered < 2 && waited < 20) begin
+      axil_wait_edge();
+      waited++;
+      if (s_axil_rvalid && s_axil_rready) begin
+        answered++;
+        if (answered == 1)
+          check_read(REG_ID, s_axil_rdata, s_axil_rresp);
+        else if (s_axil_rresp != RESP_SLVERR)
+          fail($sformatf("%s read taken before the core reset and started inside it responds %s, expected SLVERR",
+                         register_name(address), response_name(s_axil_rresp)));
+      end
+    end
+    s_axil_rready <= 0;
+    if (answered < 2)
+      fail($sformatf("%s read taken before the core reset got no response", register_name(address)));
+
+    while (cycle < core_reset_first + 10)
+      tick();
+    rst_n <= 1;
+    core_reset_release = cycle + 1;
+    tick(20);
   endtask
 
   // AXI4-Lite reset alone in mid-traffic
@@ -2684,6 +2891,7 @@ module tso_tb;
       "latency": test_latency();
       "ordering": test_ordering();
       "window": test_window();
+      "occupancy": test_occupancy();
       "gaps": test_gaps();
       "drops": test_drops();
       "connections": test_connections();
