@@ -22,7 +22,7 @@ lock:
 bench:
 	signoff run signoff/tso_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench_top
 
-# what CI runs on every landing: the bench with its mutants at both levels, the slice through placement with
+# what CI runs on every landing: the bench with its coverage (from RTL freeze on) and mutants at both levels, the slice through placement with
 # its equivalence and floorplan checks, and the early constraint checks of both levels
 CI_OUT ?= build/ci
 
@@ -31,8 +31,8 @@ CI_OUT ?= build/ci
 ci: ci-function ci-slice ci-top
 
 ci-function:
-	signoff run signoff/tso_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/top_function
-	signoff run signoff/tso_slice.toml --only lock,design,bench,mutants --out $(CI_OUT)/slice_function
+	signoff run signoff/tso_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_function
+	signoff run signoff/tso_slice.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/slice_function
 
 ci-slice: slice-place slice-check slice-check-bad slice-equiv $(SLICE_DIR)/placed.def
 	signoff run signoff/tso_slice.toml --early $(SLICE_DIR)/placed.def --out $(CI_OUT)/slice_early

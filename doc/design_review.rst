@@ -16,12 +16,12 @@ The plan was reviewed twice before design work, each time by readers who had no 
      - A window counted in bytes admits 29 waiting 9-beat segments that fill 58 stripes, so the expected segment can never enter and the engine stops behind a refused head. A tunnel frame of about 50 beats also exceeds a 6-stripe reserve.
      - high
      - The window is counted in stripes (ceil(L / 8) + 1 per waiting segment, at most 56), the reserve is one entry and 8 stripes, and a head is admitted or refused before the crossbar grants the slice input.
-     - segment protocol model; bench run test=window (20 waiting 17-beat and 30 waiting 9-beat segments)
+     - segment protocol model; bench runs test=window (20 waiting 17-beat and 30 waiting 9-beat segments, and a phase that takes all 64 stripes) and test=occupancy (a tracker filled with 27 and 28 short segments ahead of the expected one)
    * - R2
      - With every segment starting in bank 0, segments of 1 mod 8 beats meet the read of the previous tail at each boundary, which gives 244.8 Gb/s for 9-beat segments and 136 Gb/s for 1-beat segments.
      - high
      - Each segment starts in the bank after the last beat written, and the write port takes whichever of the held and incoming beats is not in the read bank.
-     - bench runs test=workload and test=order (back-to-back 1-, 9-, 10-, 17-, 33- and 34-beat segments in and out of order)
+     - bench runs test=workload and test=ordering (back-to-back 1-, 9-, 10-, 17-, 33- and 34-beat segments in and out of order)
    * - R3
      - A two-cycle tvalid gap inside a 48-beat segment that is cut through lets the read of beat 21 come before its write, and stale payload reaches the MAC in a well-framed packet.
      - high
@@ -31,7 +31,7 @@ The plan was reviewed twice before design work, each time by readers who had no 
      - Sends N and N + 2 of one connection with send D between them repeat N's last sequence number when the state is read at send start, and a register write between send start and the first head is lost.
      - high
      - The state is read once per head at a fixed stage, the previous head's write-back is forwarded, and a register write takes a head's slot and takes part in forwarding.
-     - carry pipeline model; bench run test=state
+     - carry pipeline model; bench run test=connections (back-to-back heads of neighbouring connections in every state macro)
    * - R5
      - Three table accesses per send limit one-segment sends of 256 bytes to 181 Gb/s per slice.
      - medium
@@ -46,7 +46,7 @@ The plan was reviewed twice before design work, each time by readers who had no 
      - scan_en and test_mode registered at the top and in each slice reach the slices two edges late, so capture finds scan_en high and a shifted 0 closes the clock gates.
      - high
      - scan_en, test_mode and the scan ports are not registered and stay out of the chains. scan_en and test_mode drive buffer trees.
-     - scan shift simulation through every chain; sign-off timing in the shift and capture modes
+     - scan shift simulation through every chain (``make slice-scan-sim top-scan-sim`` on the routed levels of runs S7 and T9, 138 chains); sign-off timing in the shift and capture modes (sign-off runs S7 and T9)
    * - R8
      - A repeated segment of a send that has left waits in the tracker and, when the send id is reused, leaves with the new send's sequence number and a valid checksum.
      - high
@@ -56,17 +56,17 @@ The plan was reviewed twice before design work, each time by readers who had no 
      - One 8:1 read select at mid-row needs about 1,380 wires through a cut of about 966 tracks, so global routing overflows.
      - high
      - The select is a chain in which each mirrored pair selects in its own channel, channel widths come from track counts, and pins escape over the macros on M5 and M6.
-     - slice global routing with no overflow; placed slack of the read path
+     - slice global routing with no overflow and detailed routing with no violation (runs S6 and S7); sign-off slack of the read path (run S7)
    * - R10
      - The cells setting of 54,000 and 32,000 is twice the estimate.
      - medium
      - No change. The setting is a ceiling, and the size is held by the sizing parameter and the placed-cell count of each level.
-     - placed-cell count of each level in the run table
+     - placed-cell count of each level in the run table (runs S7 and T9)
    * - R11
      - The locked functional budget named rst_n, which is an asynchronous input.
      - medium
      - rst_n was removed from that entry. Both resets are asynchronous inputs with a bounded delay.
-     - sdc and constrained checks at both levels
+     - sdc and constrained checks in the sign-off runs S7 and T9
    * - S1
      - One partial sum over all headers and the payload cannot give both checksums: a payload word that changes by one moves the IPv4 checksum, and a TTL change moves the TCP checksum.
      - high
@@ -91,4 +91,4 @@ The plan was reviewed twice before design work, each time by readers who had no 
      - An asynchronously asserted reset output feeds synchronous reset logic and can reach the address bits of a pending request before its valid bit, so the running domain sees a false write.
      - high
      - Both edges of each reset pass through the two synchronizer stages, with no asynchronous clear.
-     - bench runs test=core_reset and test=axil_reset; sign-off crossings check
+     - bench runs test=core_reset and test=axil_reset; sign-off crossings check (runs S7 and T9)

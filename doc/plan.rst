@@ -136,3 +136,8 @@ Scan and test
 -------------
 
 Scan chains hold at most 400 flip-flops and stay inside their level. Each slice brings its SLICE_CHAINS chains to its own scan ports, and the top adds TOP_CHAINS chains of its own, so scan_in and scan_out of tso_top have one bit per chain. Clock gates are ICG cells with test_mode on their test enable. The scan flip-flops are SDFH cells, whose output is inverted, so the chains invert.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit b558331, the state of ``rtl/`` on which both levels were routed and run through sign-off. The last change before the freeze only armed the assertions at the first reset, which the netlist simulations from random states called for. A later change to ``rtl/`` needs a reason from a sign-off report, a review or a failing test, and its run record names that reason. The ECO revision at 909.091 ps leaves the RTL as it is.

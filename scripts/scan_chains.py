@@ -5,8 +5,8 @@ import re
 import sys
 
 SCAN_FLOP = re.compile(r"^SDF")
-PASS_THROUGH = re.compile(r"^(BUF|HB|INV)")
-INVERTING = re.compile(r"^INV")
+PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)")
+INVERTING = re.compile(r"^(INV|CKINV)")
 SCAN_IN = re.compile(r"^scan_in\[(\d+)\]$")
 
 

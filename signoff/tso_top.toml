@@ -55,3 +55,20 @@ reason = "asynchronous reset inputs, each synchronized on its own clock"
 what = "unread_input"
 names = ["s_post_data[80]", "s_post_data[81]", "s_post_data[82]", "s_post_data[83]", "s_post_data[84]", "s_post_data[85]", "s_post_data[86]", "s_post_data[87]", "s_post_data[88]", "s_post_data[89]", "s_post_data[90]", "s_post_data[91]", "s_post_data[92]", "s_post_data[93]", "s_post_data[94]", "s_post_data[95]"]
 reason = "bits 95:80 of the send descriptor are reserved, and the unit ignores them"
+
+# The slices' scan inputs come straight from the top's scan ports. In functional operation scan_en holds
+# every scan flop on its data input, so nothing on scan_in is captured there.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+modes = ["func"]
+reason = "scan_en is held low in functional operation, so the slices' scan flops never capture scan_in; the shift mode times these paths on the scan clock"
+
+# In capture mode the reset inputs stay asynchronous and reach only the first stages of their synchronizers.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "s_axil_aresetn"]
+to = ["u_core_reset_sync.first_n", "u_axil_reset_sync.first_n"]
+modes = ["capture"]
+reason = "asynchronous reset inputs, each into the first stage of its own two-stage synchronizer"
