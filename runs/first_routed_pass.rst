@@ -29,6 +29,15 @@ Assertions from random starts
 
 The slice's first sign-off run failed every gate-level simulation at time 0 on the top's clock-enable property, and then on the immediate assertions in six units. The simulations start from random and all-ones states, in which the assertions fired before any reset had acted. Each unit now arms its checks at its first reset, and the property is also disabled while ``rst_n`` is low. The same run found ``in_keep[0]`` unread in the slice, which is correct because the slice keeps only the index of the last valid byte, and the top's reserved post bits 95:80. Both are now listed as allowed unread inputs with their reasons.
 
+Top sign-off findings
+---------------------
+
+The first whole sign-off run of the top (on T9) passed slack in every mode and corner, DRC, LVS, power and the bench checks, and failed three items. The slices' scan inputs come straight from the top's ports and are false paths in functional mode, so the crossing check took them as 112 asynchronous inputs into the slices. The reset inputs were unlisted crossings in capture mode. Both now have crossing entries with their reasons. Repair had also taken out the input buffer of ``s_axil_aresetn``, which left the port meeting the synchronizer directly. Every port now keeps a buffer of its own, and runs S8 and T10 were built with that setting. The run was stopped before its constraint audits had finished, because they took more than 20 minutes a mode at the top.
+
+With the port buffers kept, repair put two CKINVDC inverters on the scan output of one slice chain, which the layout check and the scan trace did not pass through. Both now do.
+
+Flat timing of T9 with all four slices' netlists and parasitics first failed by 45.9 ps of setup and 30.2 ps of hold, all on port paths. The top's port delays count from the mean clock arrival at the registers, and flat, that mean takes in the slices' registers too, so the reference moves. The top's own sign-off judges the port paths, so the flat run judges only paths between registers and macros. On those, T9 met setup by 15.8 ps and hold by 12.4 ps.
+
 Figures
 -------
 
