@@ -38,6 +38,8 @@ With the port buffers kept, repair put two CKINVDC inverters on the scan output 
 
 Flat timing of T9 with all four slices' netlists and parasitics first failed by 45.9 ps of setup and 30.2 ps of hold, all on port paths. The top's port delays count from the mean clock arrival at the registers, and flat, that mean takes in the slices' registers too, so the reference moves. The top's own sign-off judges the port paths, so the flat run judges only paths between registers and macros. On those, T9 met setup by 15.8 ps and hold by 12.4 ps.
 
+Flat timing of T10, with the final netlists and sign-off parasitics of both levels, meets setup by 3.3 ps and hold by 12.3 ps (func, SS and FF). Its worst path runs from ``u_slice0/u_stamp_pipe.u_access.cfg_rdata[43]`` to the top's state bridge, across the wire from u_slice0 around the keep-out, which is the thinnest margin of the design.
+
 Figures
 -------
 
@@ -70,5 +72,13 @@ Global routing reported no overflow at either level, and detailed routing ended 
 
 Still open
 ----------
+
+The bench now reaches every line and branch of the slice, and every line and all but one branch of the top. The one left is the wait in the state bridge's offer state while a slice's ``cfg_ready`` is low, which the bridge never meets because it makes one access at a time and the slice raises ``cfg_ready`` again before its read data returns. Mutants that survive, each looked at against the specification:
+
+- proved to change no output by reasoning, not by the tool: top 4 (the clear row still gates the clear), top 20 (the macro already holds the forwarded word), top 90 (fresh stripes come out in another order, all 64 once), slice 22 (no other head is written while the matched head is unwritten), slice 6 (only a connection never written since power-up, whose state is undefined)
+- latency only, within the limit of 10 cycles: top 109 (8 cycles in place of 7) and top 92 (no change seen in the latency run)
+- rate only: slice 94 delays a cut-through read by a cycle and never reads an unwritten beat
+- not reached: slice 103 needs one segment's last beat held in the write stage exactly as the next head arrives in entry 5, with a pause in a segment that is cut through
+
 
 The top's own cells grew from 31,647 after synthesis to 66,921 after routing, most of them buffers on the wires across the 134 um region west of the slices. The ECO stage reroutes every net of a cell that it adds, resizes or moves, which was 1,722 to 3,505 nets a round, more than its few changes need.
