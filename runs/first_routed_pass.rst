@@ -73,6 +73,9 @@ Global routing reported no overflow at either level, and detailed routing ended 
 Still open
 ----------
 
+The first whole run on T10 was killed by the kernel for lack of memory after 30 minutes, while the slice's run went beside it (the sign-off process of the top alone held 15 GB). It was started again alone with six cores. That run failed the top's static drop, 2.64% on VDD and 3.17% on VSS against the 1% share, worst at the supply node of each slice, where the analysis takes the slice's whole current. Its clock, constraint-audit and routing checks had not ended when this record was written, so the top has no verdict yet.
+
+
 The bench now reaches every line and branch of the slice, and every line and all but one branch of the top. The one left is the wait in the state bridge's offer state while a slice's ``cfg_ready`` is low, which the bridge never meets because it makes one access at a time and the slice raises ``cfg_ready`` again before its read data returns. Mutants that survive, each looked at against the specification:
 
 - proved to change no output by reasoning, not by the tool: top 4 (the clear row still gates the clear), top 20 (the macro already holds the forwarded word), top 90 (fresh stripes come out in another order, all 64 once), slice 22 (no other head is written while the matched head is unwritten), slice 6 (only a connection never written since power-up, whose state is undefined)

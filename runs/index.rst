@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run that reached a saved stage and decided something is listed here, newest last. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 10% on the macros and 30 ps setup uncertainty, on ideal clocks before the clock tree, with wires estimated from placement. Hold is the worst at the fast corner on ideal clocks, before any hold repair. Overflow counts global-route edges over capacity where global routing was tried. Area is the standard-cell area, macros excluded. Figures that rest on the macros' typical-only timing are estimates.
+Every run that reached a saved stage and decided something is listed here, newest last. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 10% on the macros and 30 ps setup uncertainty. Up to S5 and T4 it is on ideal clocks before the clock tree, with wires estimated from placement, and hold is the worst at the fast corner before any hold repair. From S6 and T5 on, the runs are routed, and slack and hold are the sign-off command's where it ran (worst over modes and corners), else the flow's own on its extracted wires after the repair stage. Overflow counts global-route edges over capacity where global routing was tried. Area is the standard-cell area, macros excluded. Figures that rest on the macros' typical-only timing are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -138,3 +138,99 @@ Every run that reached a saved stage and decided something is listed here, newes
      - not recorded
      - not recorded
      - :doc:`rtl_timing_fixes`
+   * - S6
+     - tso_slice
+     - 1763015
+     - GDS; sign-off (not recorded)
+     - +62.8
+     - 0
+     - +13.0
+     - none
+     - 0
+     - 6,425
+     - 53.3%
+     - :doc:`first_routed_pass`
+   * - T5
+     - tso_top
+     - 1763015 before the reset fix, slice views of S6
+     - GDS
+     - -53.3
+     - -0.065
+     - not run
+     - none
+     - 0
+     - not recorded
+     - 68%
+     - :doc:`first_routed_pass`
+   * - T7
+     - tso_top
+     - as T5, reset and slew fixes
+     - GDS, repair stage
+     - +9.4
+     - 0
+     - +10.1
+     - none
+     - 0
+     - not recorded
+     - 68%
+     - :doc:`first_routed_pass`
+   * - T8
+     - tso_top
+     - 1763015, slice views of S6
+     - GDS, repair stage; sign-off timing only
+     - +4.9
+     - 0
+     - +7.4
+     - none
+     - 0
+     - 8,705
+     - 68%
+     - :doc:`first_routed_pass`
+   * - S7
+     - tso_slice
+     - e0d11dc
+     - GDS, whole sign-off: PASS
+     - +63.0
+     - 0
+     - +11.7
+     - none
+     - 0
+     - 6,538
+     - 53.6%
+     - :doc:`first_routed_pass`
+   * - T9
+     - tso_top
+     - e0d11dc, slice views of S7
+     - GDS; sign-off stopped before its audits, slack passed in every mode and corner
+     - +18.1 (flow)
+     - 0
+     - +5.2 (flow)
+     - none
+     - 0
+     - 8,810
+     - 68%
+     - :doc:`first_routed_pass`
+   * - S8
+     - tso_slice
+     - dad1d41, every port buffer kept
+     - GDS, whole sign-off: PASS
+     - +40.9
+     - 0
+     - +12.3
+     - none
+     - 0
+     - 6,552
+     - 53.6%
+     - :doc:`first_routed_pass`
+   * - T10
+     - tso_top
+     - dad1d41, slice views of S8
+     - GDS, whole sign-off (IR drop failed; clock, audit and routing checks still running at landing)
+     - +6.2
+     - 0
+     - +8.3
+     - none
+     - 0
+     - 8,782
+     - 68%
+     - :doc:`first_routed_pass`
