@@ -201,7 +201,10 @@ slice-gds: $(SLICE_DIR)/final.gds
 
 # GDS merge by the open tool: cell layouts over the final DEF; the fake macros ship no layout
 SLICE_GDS_FILES = $(foreach vt,$(SLICE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
+# The ECO stage writes the DEF beside its database. The recipe makes make read its date again, so that
+# the GDS is merged anew after the ECO stage reran.
 $(SLICE_DIR)/final.def: $(SLICE_DIR)/9_eco.odb
+	@test $@ -nt $< || (echo "$@ is older than $<"; false)
 $(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.def $(SLICE_SCRIPTS)/merge_gds.py
 	klayout -b -r $(SLICE_SCRIPTS)/merge_gds.py -rd design=$< -rd lefs="$(SLICE_LEFS)" -rd gds="$(SLICE_GDS_FILES)" \
 		-rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd empty="fake*" -rd out=$@ > $(basename $@).gds.log 2>&1

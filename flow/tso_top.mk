@@ -171,7 +171,10 @@ top-gds: $(TOP_DIR)/final.gds
 
 # GDS merge by the open tool: cell layouts and the slice's GDS over the final DEF
 TOP_GDS_FILES = $(foreach vt,$(TOP_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds) $(SLICE_DIR)/final.gds
+# The ECO stage writes the DEF beside its database. The recipe makes make read its date again, so that
+# the GDS is merged anew after the ECO stage reran.
 $(TOP_DIR)/final.def: $(TOP_DIR)/10_eco.odb
+	@test $@ -nt $< || (echo "$@ is older than $<"; false)
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(SLICE_DIR)/final.gds $(SLICE_SCRIPTS)/merge_gds.py | $(call slice_view,typical)
 	klayout -b -r $(SLICE_SCRIPTS)/merge_gds.py -rd design=$< -rd lefs="$(TOP_LEFS)" -rd gds="$(TOP_GDS_FILES)" \
 		-rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd empty="fake*" -rd out=$@ > $(basename $@).gds.log 2>&1
