@@ -19,14 +19,25 @@ $(SLICE_VIEWS)/%: export SDC_FILE = $(SLICE_SDC)
 $(call slice_view,typical): export LIB_FILES = $(call asap7_libs,TT,$(SLICE_VT))
 $(call slice_view,fast): export LIB_FILES = $(call asap7_libs,FF,$(SLICE_VT))
 
-view_stage = STAGE_IN=$(SLICE_DIR)/9_eco.odb SPEF_IN=$(SLICE_DIR)/9_eco.spef STAGE_OUT=$(1) VIEW=$(2) \
+# The timing views read wires extracted from the slice's final DEF by OpenROAD's extraction, with the cut
+# resistances of the platform's RC settings, as the sign-off command extracts them. The router's own
+# extraction made the slow view 21 ps fast on the slice's cfg_ready output, and flat timing of layout T11
+# then missed setup by 13.7 ps from that output to the top's state bridge.
+SLICE_VIEW_SPEF = $(SLICE_VIEWS)/tso_slice.spef
+$(SLICE_VIEW_SPEF): $(SLICE_DIR)/final.def $(TOP_SCRIPTS)/extract.tcl
+	mkdir -p $(SLICE_VIEWS)
+	LEFS="$(SLICE_LEFS)" DEF_IN=$< SPEF_OUT=$@ RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules PLATFORM_DIR=$(PLATFORM_DIR) \
+		openroad -no_splash -threads $(THREADS) -exit $(TOP_SCRIPTS)/extract.tcl > $(basename $@).log 2>&1
+
+view_stage = STAGE_IN=$(SLICE_DIR)/9_eco.odb SPEF_IN=$(SLICE_VIEW_SPEF) STAGE_OUT=$(1) VIEW=$(2) \
 	$(call run_layout,$(TOP_SCRIPTS)/abstract.tcl,$(basename $(1)).log)
 
 $(SLICE_LEF): $(SLICE_DIR)/9_eco.odb $(TOP_SCRIPTS)/abstract.tcl
 	mkdir -p $(SLICE_VIEWS)
 	$(call view_stage,$@,lef)
 
-$(SLICE_VIEWS)/tso_slice_%.lib: $(SLICE_DIR)/9_eco.odb $(TOP_SCRIPTS)/abstract.tcl $(SLICE_SDC) constraints/tso_slice/interface.sdc
+$(SLICE_VIEWS)/tso_slice_%.lib: $(SLICE_DIR)/9_eco.odb $(SLICE_VIEW_SPEF) $(TOP_SCRIPTS)/abstract.tcl $(SLICE_SDC) \
+		constraints/tso_slice/interface.sdc
 	mkdir -p $(SLICE_VIEWS)
 	$(call view_stage,$@,$*)
 
