@@ -73,15 +73,10 @@ Global routing reported no overflow at either level, and detailed routing ended 
 Still open
 ----------
 
-The first whole run on T10 was killed by the kernel for lack of memory after 30 minutes, while the slice's run went beside it (the sign-off process of the top alone held 15 GB). It was started again alone with six cores. That run failed the top's static drop, 2.64% on VDD and 3.17% on VSS against the 1% share, worst at the supply node of each slice, where the analysis takes the slice's whole current. Its clock, constraint-audit and routing checks had not ended when this record was written, so the top has no verdict yet.
+The first whole run on T10 was killed by the kernel for lack of memory after 30 minutes, while the slice's run went beside it (the sign-off process of the top alone held 15 GB). It was started again alone with six cores. That run failed the top's static drop, 2.64% on VDD and 3.17% on VSS against the 1% share, worst at each slice's centre line, where the analysis places the slice's current. Its clock, constraint-audit and routing checks had not ended when the run was stopped. The grid fix and the next runs are in :doc:`top_supply_grid`.
 
 
-The bench now reaches every line and branch of the slice, and every line and all but one branch of the top. The one left is the wait in the state bridge's offer state while a slice's ``cfg_ready`` is low, which the bridge never meets because it makes one access at a time and the slice raises ``cfg_ready`` again before its read data returns. Mutants that survive, each looked at against the specification:
-
-- proved to change no output by reasoning, not by the tool: top 4 (the clear row still gates the clear), top 20 (the macro already holds the forwarded word), top 90 (fresh stripes come out in another order, all 64 once), slice 22 (no other head is written while the matched head is unwritten), slice 6 (only a connection never written since power-up, whose state is undefined)
-- latency only, within the limit of 10 cycles: top 109 (8 cycles in place of 7) and top 92 (no change seen in the latency run)
-- rate only: slice 94 delays a cut-through read by a cycle and never reads an unwritten beat
-- not reached: slice 103 needs one segment's last beat held in the write stage exactly as the next head arrives in entry 5, with a pause in a segment that is cut through
+The bench now reaches every line and branch of the slice, and every line and all but one branch of the top. The one left is the wait in the state bridge's offer state while a slice's ``cfg_ready`` is low, which the bridge never meets because it makes one access at a time and the slice raises ``cfg_ready`` again before its read data returns. Mutants that survived these runs are taken up in :doc:`mutant_survivors`. A first look at them here, by reasoning only, took slice 22 for harmless and slice 103 for unreachable. Both corrupt MAC data, and the bench now catches them.
 
 
 The top's own cells grew from 31,647 after synthesis to 66,921 after routing, most of them buffers on the wires across the 134 um region west of the slices. The ECO stage reroutes every net of a cell that it adds, resizes or moves, which was 1,722 to 3,505 nets a round, more than its few changes need.

@@ -1502,6 +1502,74 @@ module tso_tb;
       for (int p = 0; p < PORTS; p++)
         void'(plan_send(p, feed_conns[p][(i + 1) % 4], 6, lengths[i], lengths[i], 1));
     drain();
+
+    // expected heads behind a held beat as a read ends in their bank
+    mac_ready_percent = 100;
+    for (int e = 0; e < PORTS; e++)
+      engine_ports[e] = 1 << e;
+    fork
+      heads_behind_held_beat(0);
+      heads_behind_held_beat(1);
+      heads_behind_held_beat(2);
+      heads_behind_held_beat(3);
+    join
+    fork
+      heads_held_twice(0);
+      heads_held_twice(1);
+      heads_held_twice(2);
+      heads_held_twice(3);
+    join
+    note("held heads done");
+  endtask
+
+  // one send, given back to back by one engine in the listed order once it is current
+  task automatic give_in_order(int port, int lengths[$], int order[$]);
+    tso_send send;
+    send = new_send(port, feed_conns[port][0], lengths.size());
+    foreach (lengths[i])
+      send.segments.push_back(make_segment(send, i, lengths[i]));
+    foreach (send.segments[i])
+      plan_order[port].push_back(send.segments[i]);
+    send.post_after = cycle;
+    post_queue.push_back(send);
+    wait_accepted(send);
+    tick(20);
+    foreach (order[i])
+      force_segment(port, send.segments[order[i]]);
+    wait_completed(send);
+  endtask
+
+  // Segment 1 waits and segment 0 is cut through, so segment 1 is read out while segments 4, 3 and 2
+  // arrive. When the lengths of segments 0 and 1 add up to 7 modulo 8, the 1-beat segment 3 is held
+  // in the bank of the last read, and the expected head of segment 2 reaches the write stage behind it.
+  task automatic heads_behind_held_beat(int port);
+    for (int waiting = 2; waiting <= 5; waiting++)
+      for (int shift = -1; shift <= 1; shift++)
+        for (int fill = -1; fill <= 1; fill++) begin
+          int lengths[$];
+          lengths = '{7 - waiting + shift, waiting, 2, 1, waiting + fill};
+          give_in_order(port, lengths, '{1, 0, 4, 3, 2});
+        end
+  endtask
+
+  // The reads of the 8-beat segment 1 and the 1-beat segment 2 stay in one bank for two cycles, while
+  // the expected head of segment 3 waits in the holding register. 1-beat segments of high index wait
+  // from the start and move segment 3 through the tracker entries.
+  task automatic heads_held_twice(int port);
+    for (int parked = 0; parked <= 6; parked++)
+      for (int shift = -1; shift <= 1; shift++)
+        for (int fill = -1; fill <= 1; fill++) begin
+          int lengths[$];
+          int order[$];
+          lengths = '{7 + shift, 8, 1, 2, 1, 7 + fill};
+          order = '{};
+          for (int k = 0; k < parked; k++) begin
+            lengths.push_back(1);
+            order.push_back(6 + k);
+          end
+          order = {order, 2, 1, 0, 5, 4, 3};
+          give_in_order(port, lengths, order);
+        end
   endtask
 
   // engines try to hold more than the window; the expected segment must still enter

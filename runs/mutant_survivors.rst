@@ -1,0 +1,34 @@
+Surviving mutants
+=================
+
+The sign-off runs S8 and T10 left four mutants alive in the slice and five in the top. Each was built by hand into a copy of the RTL, at the entry that the mutation check's own mutated netlist names, and the whole bench was run on it. Every test passed on every one of them, so each was then either given a test or shown to change nothing that the specification defines.
+
+Two of them corrupt MAC data, and the ``ordering`` test now ends with a phase that catches both:
+
+- Slice 22 (``written_match`` held true in the tracker). A one-beat segment that is held in the bank of the last read is written just as the expected head reaches the write stage behind it, and the mutant starts reading that head from a bank it has not been written to. This happens when the lengths of the waiting and the cut-through segment add up to 7 modulo 8. The earlier record took it for harmless, which was wrong.
+- Slice 103 (``entry_head_written`` set on any written beat). The read stays in one bank for two cycles, after an 8-beat segment and a 1-beat one, and entry 5's head is marked written too early.
+
+The new phase gives short sends through one engine each, back to back in a set order, with their lengths stepped by one either way (``heads_behind_held_beat`` and ``heads_held_twice``). On the mutants it fails on every port, for example ``MAC 0: port 0 send 1088 index 2 beat 0 byte 0 (payload): 58, expected 19``, and it passes on the frozen RTL. The test takes about 12,500 cycles in place of 5,300. Both levels already have twelve bench runs, the most that the sign-off command takes, so the phase went into an existing test.
+
+The other seven change nothing that the specification defines:
+
+==========  =============================================  ==============================================================
+Mutant      Effect                                         Evidence
+==========  =============================================  ==============================================================
+slice 94    one cycle of rate inside a segment that is     k-induction on the read engine: ``held_back`` is never true in
+            still arriving                                 a reachable state of the original, so the mutant only stalls
+slice 6     only a head or read of a connection never      k-induction on a miter of both carries over one state memory,
+            written since power-up                         assuming the first state write comes before any head or read
+top 20      none                                           the same miter, k-induction and 20 steps bounded
+top 4       none                                           induction over all 3,248 registers and outputs of the send table
+top 90      stripes are handed out in another order,       simulation of the allocator through every counter state, with
+            each of the 64 once                            0, 30 and 70% pauses; a bounded proof did not end in 30 min
+top 109     cut-through starts one cycle later, latency    not proved
+            8 cycles against the limit of 10
+top 92      tracker entry 31 of slice 3 only, latency      not proved; entry 31 was never used in any bench run (at most
+            only                                           29 entries, in ``occupancy``)
+==========  =============================================  ==============================================================
+
+The proofs ran on set-ups outside the repository (the carry against a model of ``fakeregfile_128x64`` written for the purpose, the send table with its SRAM cut at its pins) and are not part of ``make``. A deliberately broken carry gave a counterexample at step 7, so the miter is not vacuous. The ``held_back`` term of ``tso_read_engine.sv`` is redundant, and stays, since the RTL is frozen.
+
+With the new phase, the mutation check catches 29 of 30 and 19 of 20 in the slice (survivors 6 and 94), and 28 of 30 and 17 of 20 in the top (survivors 4, 20, 90, 92 and 109), in runs of ``signoff run --only mutants`` on the same draw at both levels. The bench passes all twelve runs at both levels with the same coverage as before (slice 100% of lines and branches, top 100% of lines and 494 of 495 branches).
