@@ -46,7 +46,7 @@ The plan was reviewed twice before design work, each time by readers who had no 
      - scan_en and test_mode registered at the top and in each slice reach the slices two edges late, so capture finds scan_en high and a shifted 0 closes the clock gates.
      - high
      - scan_en, test_mode and the scan ports are not registered and stay out of the chains. scan_en and test_mode drive buffer trees.
-     - scan shift simulation through every chain (``make slice-scan-sim top-scan-sim`` on the routed levels of runs S7 and T9, 138 chains); sign-off timing in the shift and capture modes (sign-off runs S7 and T9)
+     - scan shift simulation through every chain (``make slice-scan-sim top-scan-sim`` on the routed levels of runs S8 and T12, 138 chains); sign-off timing in the shift and capture modes (sign-off runs S8 and T12)
    * - R8
      - A repeated segment of a send that has left waits in the tracker and, when the send id is reused, leaves with the new send's sequence number and a valid checksum.
      - high
@@ -56,17 +56,17 @@ The plan was reviewed twice before design work, each time by readers who had no 
      - One 8:1 read select at mid-row needs about 1,380 wires through a cut of about 966 tracks, so global routing overflows.
      - high
      - The select is a chain in which each mirrored pair selects in its own channel, channel widths come from track counts, and pins escape over the macros on M5 and M6.
-     - slice global routing with no overflow and detailed routing with no violation (runs S6 and S7); sign-off slack of the read path (run S7)
+     - slice global routing with no overflow and detailed routing with no violation (runs S6 to S8); sign-off slack of the read path (run S8)
    * - R10
      - The cells setting of 54,000 and 32,000 is twice the estimate.
      - medium
      - No change. The setting is a ceiling, and the size is held by the sizing parameter and the placed-cell count of each level.
-     - placed-cell count of each level in the run table (runs S7 and T9)
+     - placed-cell count of each level in the run table (runs S8 and T12)
    * - R11
      - The locked functional budget named rst_n, which is an asynchronous input.
      - medium
      - rst_n was removed from that entry. Both resets are asynchronous inputs with a bounded delay.
-     - sdc and constrained checks in the sign-off runs S7 and T9
+     - sdc and constrained checks in the sign-off runs S8 and T12
    * - S1
      - One partial sum over all headers and the payload cannot give both checksums: a payload word that changes by one moves the IPv4 checksum, and a TTL change moves the TCP checksum.
      - high
@@ -91,4 +91,4 @@ The plan was reviewed twice before design work, each time by readers who had no 
      - An asynchronously asserted reset output feeds synchronous reset logic and can reach the address bits of a pending request before its valid bit, so the running domain sees a false write.
      - high
      - Both edges of each reset pass through the two synchronizer stages, with no asynchronous clear.
-     - bench runs test=core_reset and test=axil_reset; sign-off crossings check (runs S7 and T9)
+     - bench runs test=core_reset and test=axil_reset; sign-off crossings check (runs S8 and T12)

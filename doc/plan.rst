@@ -132,6 +132,8 @@ Power
 
 Both levels have VDD and VSS only. The slice grid ends in M6 straps, which are its power pins, and the top joins them from M7 straps, which feed the top from the chip above. The static drop limit of 3% per rail (18.9 mV at 0.63 V) is shared as 2% in the slice and 1% in the top, because the two drops add. The drop assumes 2.5 mW for each 64x256 macro, 1.2 mW for each 128x64 macro and 1.5 mW for each 2048x39 macro.
 
+Both grids have M1 and M2 rails, and M5 and M6 straps at 5.4 um pitch (0.12 and 0.288 um wide). The top adds M7 straps of 0.544 um at 10.8 um pitch across the whole die, which are its supply pins, and an M7 pair that straddles the slices' vertical centre line, where the sign-off analysis places each slice's current on its M6 pins. Row ends beside the descriptor tables, the keep-out and the MAC strip that lie more than 3 um from an M5 strap of a net get a strap of that net just inside them.
+
 Scan and test
 -------------
 

@@ -225,7 +225,7 @@ Every run that reached a saved stage and decided something is listed here, newes
    * - T10
      - tso_top
      - dad1d41, slice views of S8
-     - GDS, whole sign-off (IR drop failed; clock, audit and routing checks still running at landing)
+     - GDS, sign-off (IR drop failed; stopped before its clock, audit and routing checks ended)
      - +6.2
      - 0
      - +8.3
@@ -234,3 +234,27 @@ Every run that reached a saved stage and decided something is listed here, newes
      - 8,782
      - 68%
      - :doc:`first_routed_pass`
+   * - T11
+     - tso_top
+     - 4d447d0, slice views of S8
+     - GDS, sign-off stopped after its IR drop check (0.41% on both nets, passed)
+     - +6.5 (flow)
+     - 0
+     - not kept
+     - none
+     - 0
+     - 8,753
+     - 68%
+     - :doc:`top_supply_grid`
+   * - T12
+     - tso_top
+     - eaee616, slice views of S8 on the sign-off extraction
+     - GDS, whole sign-off: FAIL on clock slew at TT (80.4 ps, 25 pins) and on a stale pending row of the IR check, whose drop passed (0.47%)
+     - +1.2
+     - 0
+     - +10.0
+     - none
+     - 0
+     - 8,866
+     - 68.3%
+     - :doc:`top_supply_grid`

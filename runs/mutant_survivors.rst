@@ -31,4 +31,4 @@ top 92      tracker entry 31 of slice 3 only, latency      not proved; entry 31 
 
 The proofs ran on set-ups outside the repository (the carry against a model of ``fakeregfile_128x64`` written for the purpose, the send table with its SRAM cut at its pins) and are not part of ``make``. A deliberately broken carry gave a counterexample at step 7, so the miter is not vacuous. The ``held_back`` term of ``tso_read_engine.sv`` is redundant, and stays, since the RTL is frozen.
 
-With the new phase, the mutation check catches 29 of 30 and 19 of 20 in the slice (survivors 6 and 94), and 28 of 30 and 17 of 20 in the top (survivors 4, 20, 90, 92 and 109), in runs of ``signoff run --only mutants`` on the same draw at both levels. The bench passes all twelve runs at both levels with the same coverage as before (slice 100% of lines and branches, top 100% of lines and 494 of 495 branches).
+With the new phase, the mutation check catches 29 of 30 and 19 of 20 in the slice (96.7% and 95%, survivors 6 and 94), and 28 of 30 and 17 of 20 in the top (93.3% and 85%, survivors 4, 20, 90, 92 and 109), on the same draw. These figures are from ``signoff run --only lock,design,bench,coverage,mutants`` at both levels on commit aa9845e, where the bench passed all twelve runs at both levels with the same coverage as before (slice 100% of lines and branches, top 100% of lines and 494 of 495 branches).

@@ -13,3 +13,18 @@ tso_slice,setup_slack_ns,0.040945
 tso_slice,synth_cells,26768
 tso_slice,timed_endpoints,69849
 tso_slice,wire_length_um,577179
+tso_top,bench_slice_gbps,272
+tso_top,bench_slice_latency_cycles,7
+tso_top,cell_area_um2,8866.14
+tso_top,core_area_um2,251462
+tso_top,die_area_um2,253652
+tso_top,excepted_endpoints,288
+tso_top,exceptions,8
+tso_top,hold_slack_ns,0.009984
+tso_top,max_delays_ns,10.9412
+tso_top,period_ns,0.941176
+tso_top,power_mw,429.133
+tso_top,setup_slack_ns,0.001176
+tso_top,synth_cells,32117
+tso_top,timed_endpoints,68451
+tso_top,wire_length_um,821161
