@@ -32,7 +32,7 @@ $(SLICE_VIEW_SPEF): $(SLICE_DIR)/final.def $(TOP_SCRIPTS)/extract.tcl
 view_stage = STAGE_IN=$(SLICE_DIR)/9_eco.odb SPEF_IN=$(SLICE_VIEW_SPEF) STAGE_OUT=$(1) VIEW=$(2) \
 	$(call run_layout,$(TOP_SCRIPTS)/abstract.tcl,$(basename $(1)).log)
 
-$(SLICE_LEF): $(SLICE_DIR)/9_eco.odb $(TOP_SCRIPTS)/abstract.tcl
+$(SLICE_LEF): $(SLICE_DIR)/9_eco.odb $(SLICE_VIEW_SPEF) $(TOP_SCRIPTS)/abstract.tcl
 	mkdir -p $(SLICE_VIEWS)
 	$(call view_stage,$@,lef)
 
