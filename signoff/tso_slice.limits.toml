@@ -41,3 +41,8 @@ name = ["*"]
 modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# outline at RTL freeze: the slice at 52% utilization (432.97 x 89.91 um)
+[[goal]]
+figure = "die_area_um2"
+max = 39000

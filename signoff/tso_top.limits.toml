@@ -108,3 +108,9 @@ min = 272.0
 [[goal]]
 figure = "bench_slice_latency_cycles"
 max = 10
+
+# outline at RTL freeze: a 1.3:1 die around the four slices stacked on the east edge, each slice at 52%
+# utilization, with the keep-out a fifth of the width beside the southern slice (574.24 x 441.72 um)
+[[goal]]
+figure = "die_area_um2"
+max = 254000
