@@ -12,6 +12,8 @@ asap7_macro_lefs = $(foreach macro,$(1),$(PLATFORM_DIR)/lef/$(macro).lef)
 
 # slice design
 SLICE_DIR ?= build/tso_slice
+# stage scripts that both levels run, and the slice's own
+FLOW_SCRIPTS = flow/common
 SLICE_SCRIPTS = flow/tso_slice
 SLICE_DESIGN = designs/tso_slice.json
 ifndef SLICE_RTL
@@ -90,8 +92,8 @@ $(SLICE_DIR)/synth/synth.v: $(SLICE_RTL) $(SLICE_SDC) constraints/tso_slice/inte
 	mkdir -p $(SLICE_DIR)/synth $(SLICE_DIR)/reports/synth
 	$(call synthesize,$(SLICE_DIR)/synth/synth.log)
 
-$(SLICE_DIR)/2_scan.odb: $(SLICE_DIR)/synth/synth.v $(SLICE_SCRIPTS)/scan_swap.tcl $(SLICE_SCRIPTS)/setup.tcl
-	$(call slice_stage,$<,$@,$(SLICE_SCRIPTS)/scan_swap.tcl)
+$(SLICE_DIR)/2_scan.odb: $(SLICE_DIR)/synth/synth.v $(FLOW_SCRIPTS)/scan_swap.tcl $(FLOW_SCRIPTS)/setup.tcl
+	$(call slice_stage,$<,$@,$(FLOW_SCRIPTS)/scan_swap.tcl)
 
 $(SLICE_DIR)/3_floorplan.odb: $(SLICE_DIR)/2_scan.odb $(SLICE_SCRIPTS)/floorplan.tcl
 	$(call slice_stage,$<,$@,$(SLICE_SCRIPTS)/floorplan.tcl)
@@ -99,14 +101,14 @@ $(SLICE_DIR)/3_floorplan.odb: $(SLICE_DIR)/2_scan.odb $(SLICE_SCRIPTS)/floorplan
 $(SLICE_DIR)/4_pdn.odb: $(SLICE_DIR)/3_floorplan.odb $(SLICE_SCRIPTS)/pdn.tcl
 	$(call slice_stage,$<,$@,$(SLICE_SCRIPTS)/pdn.tcl)
 
-$(SLICE_DIR)/5_1_global.odb: $(SLICE_DIR)/4_pdn.odb $(SLICE_SCRIPTS)/place_global.tcl
-	$(call slice_stage,$<,$@,$(SLICE_SCRIPTS)/place_global.tcl)
+$(SLICE_DIR)/5_1_global.odb: $(SLICE_DIR)/4_pdn.odb $(FLOW_SCRIPTS)/place_global.tcl
+	$(call slice_stage,$<,$@,$(FLOW_SCRIPTS)/place_global.tcl)
 
 $(SLICE_DIR)/5_2_stitch.odb: $(SLICE_DIR)/5_1_global.odb $(SLICE_SCRIPTS)/scan_stitch.tcl
 	$(call slice_stage,$<,$@,$(SLICE_SCRIPTS)/scan_stitch.tcl)
 
-$(SLICE_DIR)/5_3_place.odb: $(SLICE_DIR)/5_2_stitch.odb $(SLICE_SCRIPTS)/place_detail.tcl
-	$(call slice_stage,$<,$@,$(SLICE_SCRIPTS)/place_detail.tcl)
+$(SLICE_DIR)/5_3_place.odb: $(SLICE_DIR)/5_2_stitch.odb $(FLOW_SCRIPTS)/place_detail.tcl
+	$(call slice_stage,$<,$@,$(FLOW_SCRIPTS)/place_detail.tcl)
 
 .PHONY: slice-synth slice-scan slice-floorplan slice-pdn slice-place slice-picture slice-check slice-check-final slice-check-bad
 slice-synth: $(SLICE_DIR)/synth/synth.v
@@ -150,9 +152,9 @@ $(SLICE_DIR)/script:
 
 # equivalence of the placed netlist with the RTL, scan held off and its outputs left out
 SLICE_EQUIV_BUDGET = 3600
-$(SLICE_DIR)/equiv/in/placed.v: $(SLICE_DIR)/5_3_place.odb $(SLICE_SCRIPTS)/write_netlist.tcl
+$(SLICE_DIR)/equiv/in/placed.v: $(SLICE_DIR)/5_3_place.odb $(FLOW_SCRIPTS)/write_netlist.tcl
 	mkdir -p $(dir $@)
-	STAGE_IN=$< NETLIST_OUT=$@ $(call run_layout,$(SLICE_SCRIPTS)/write_netlist.tcl,$(SLICE_DIR)/equiv/netlist.log)
+	STAGE_IN=$< NETLIST_OUT=$@ $(call run_layout,$(FLOW_SCRIPTS)/write_netlist.tcl,$(SLICE_DIR)/equiv/netlist.log)
 
 $(SLICE_DIR)/equiv/in/ref.v: $(SLICE_RTL)
 	mkdir -p $(dir $@)
@@ -179,18 +181,18 @@ $(SLICE_DIR)/%: export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 $(SLICE_DIR)/6_cts.odb: $(SLICE_DIR)/5_3_place.odb $(SLICE_SCRIPTS)/cts.tcl
 	$(call slice_stage,$<,$@,$(SLICE_SCRIPTS)/cts.tcl)
 
-$(SLICE_DIR)/7_1_route_global.odb: $(SLICE_DIR)/6_cts.odb $(SLICE_SCRIPTS)/route_global.tcl
-	$(call slice_stage,$<,$@,$(SLICE_SCRIPTS)/route_global.tcl)
+$(SLICE_DIR)/7_1_route_global.odb: $(SLICE_DIR)/6_cts.odb $(FLOW_SCRIPTS)/route_global.tcl
+	$(call slice_stage,$<,$@,$(FLOW_SCRIPTS)/route_global.tcl)
 
-$(SLICE_DIR)/7_2_route.odb: $(SLICE_DIR)/7_1_route_global.odb $(SLICE_SCRIPTS)/route_detail.tcl
-	$(call slice_stage,$<,$@,$(SLICE_SCRIPTS)/route_detail.tcl)
+$(SLICE_DIR)/7_2_route.odb: $(SLICE_DIR)/7_1_route_global.odb $(FLOW_SCRIPTS)/route_detail.tcl
+	$(call slice_stage,$<,$@,$(FLOW_SCRIPTS)/route_detail.tcl)
 
-$(SLICE_DIR)/8_final.odb: $(SLICE_DIR)/7_2_route.odb $(SLICE_SCRIPTS)/finish.tcl
-	$(call slice_stage,$<,$@,$(SLICE_SCRIPTS)/finish.tcl)
+$(SLICE_DIR)/8_final.odb: $(SLICE_DIR)/7_2_route.odb $(FLOW_SCRIPTS)/finish.tcl
+	$(call slice_stage,$<,$@,$(FLOW_SCRIPTS)/finish.tcl)
 
 # timing repair on the routed database, the last stage
-$(SLICE_DIR)/9_eco.odb: $(SLICE_DIR)/8_final.odb $(SLICE_SCRIPTS)/eco.tcl
-	$(call slice_stage,$<,$@,$(SLICE_SCRIPTS)/eco.tcl)
+$(SLICE_DIR)/9_eco.odb: $(SLICE_DIR)/8_final.odb $(FLOW_SCRIPTS)/eco.tcl
+	$(call slice_stage,$<,$@,$(FLOW_SCRIPTS)/eco.tcl)
 
 .PHONY: slice-cts slice-route slice-final slice-eco slice-gds
 slice-cts: $(SLICE_DIR)/6_cts.odb
@@ -205,8 +207,8 @@ SLICE_GDS_FILES = $(foreach vt,$(SLICE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(
 # the GDS is merged anew after the ECO stage reran.
 $(SLICE_DIR)/final.def: $(SLICE_DIR)/9_eco.odb
 	@test $@ -nt $< || (echo "$@ is older than $<"; false)
-$(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.def $(SLICE_SCRIPTS)/merge_gds.py
-	klayout -b -r $(SLICE_SCRIPTS)/merge_gds.py -rd design=$< -rd lefs="$(SLICE_LEFS)" -rd gds="$(SLICE_GDS_FILES)" \
+$(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.def $(FLOW_SCRIPTS)/merge_gds.py
+	klayout -b -r $(FLOW_SCRIPTS)/merge_gds.py -rd design=$< -rd lefs="$(SLICE_LEFS)" -rd gds="$(SLICE_GDS_FILES)" \
 		-rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd empty="fake*" -rd out=$@ > $(basename $@).gds.log 2>&1
 
 # scan shift simulation of a slice stage, from X with all chains at once: make slice-scan-sim SLICE_SCAN_STAGE=8_final

@@ -92,8 +92,8 @@ $(TOP_DIR)/synth/synth.v: $(TOP_RTL) $(TOP_SDC) constraints/tso_top/interface.sd
 	mkdir -p $(TOP_DIR)/synth $(TOP_DIR)/reports/synth
 	$(call synthesize,$(TOP_DIR)/synth/synth.log)
 
-$(TOP_DIR)/2_scan.odb: $(TOP_DIR)/synth/synth.v $(SLICE_SCRIPTS)/scan_swap.tcl $(SLICE_SCRIPTS)/setup.tcl $(SLICE_LEF) $(call slice_view,fast)
-	$(call top_stage,$<,$@,$(SLICE_SCRIPTS)/scan_swap.tcl)
+$(TOP_DIR)/2_scan.odb: $(TOP_DIR)/synth/synth.v $(FLOW_SCRIPTS)/scan_swap.tcl $(FLOW_SCRIPTS)/setup.tcl $(SLICE_LEF) $(call slice_view,fast)
+	$(call top_stage,$<,$@,$(FLOW_SCRIPTS)/scan_swap.tcl)
 
 $(TOP_DIR)/3_floorplan.odb: $(TOP_DIR)/2_scan.odb $(TOP_SCRIPTS)/floorplan.tcl
 	$(call top_stage,$<,$@,$(TOP_SCRIPTS)/floorplan.tcl)
@@ -104,14 +104,14 @@ $(TOP_DIR)/4_pdn.odb: $(TOP_DIR)/3_floorplan.odb $(TOP_SCRIPTS)/pdn.tcl
 $(TOP_DIR)/5_pins.odb: $(TOP_DIR)/4_pdn.odb $(TOP_SCRIPTS)/pins.tcl
 	$(call top_stage,$<,$@,$(TOP_SCRIPTS)/pins.tcl)
 
-$(TOP_DIR)/6_1_global.odb: $(TOP_DIR)/5_pins.odb $(SLICE_SCRIPTS)/place_global.tcl
-	$(call top_stage,$<,$@,$(SLICE_SCRIPTS)/place_global.tcl)
+$(TOP_DIR)/6_1_global.odb: $(TOP_DIR)/5_pins.odb $(FLOW_SCRIPTS)/place_global.tcl
+	$(call top_stage,$<,$@,$(FLOW_SCRIPTS)/place_global.tcl)
 
 $(TOP_DIR)/6_2_stitch.odb: $(TOP_DIR)/6_1_global.odb $(TOP_SCRIPTS)/scan_stitch.tcl
 	$(call top_stage,$<,$@,$(TOP_SCRIPTS)/scan_stitch.tcl)
 
-$(TOP_DIR)/6_3_place.odb: $(TOP_DIR)/6_2_stitch.odb $(SLICE_SCRIPTS)/place_detail.tcl
-	$(call top_stage,$<,$@,$(SLICE_SCRIPTS)/place_detail.tcl)
+$(TOP_DIR)/6_3_place.odb: $(TOP_DIR)/6_2_stitch.odb $(FLOW_SCRIPTS)/place_detail.tcl
+	$(call top_stage,$<,$@,$(FLOW_SCRIPTS)/place_detail.tcl)
 
 .PHONY: top-views top-synth top-scan top-floorplan top-pdn top-pins top-place
 top-views: $(SLICE_LEF) $(foreach corner,slow typical fast,$(call slice_view,$(corner)))
@@ -160,18 +160,18 @@ $(TOP_DIR)/%: export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 $(TOP_DIR)/7_cts.odb: $(TOP_DIR)/6_3_place.odb $(TOP_SCRIPTS)/cts.tcl
 	$(call top_stage,$<,$@,$(TOP_SCRIPTS)/cts.tcl)
 
-$(TOP_DIR)/8_1_route_global.odb: $(TOP_DIR)/7_cts.odb $(SLICE_SCRIPTS)/route_global.tcl
-	$(call top_stage,$<,$@,$(SLICE_SCRIPTS)/route_global.tcl)
+$(TOP_DIR)/8_1_route_global.odb: $(TOP_DIR)/7_cts.odb $(FLOW_SCRIPTS)/route_global.tcl
+	$(call top_stage,$<,$@,$(FLOW_SCRIPTS)/route_global.tcl)
 
-$(TOP_DIR)/8_2_route.odb: $(TOP_DIR)/8_1_route_global.odb $(SLICE_SCRIPTS)/route_detail.tcl
-	$(call top_stage,$<,$@,$(SLICE_SCRIPTS)/route_detail.tcl)
+$(TOP_DIR)/8_2_route.odb: $(TOP_DIR)/8_1_route_global.odb $(FLOW_SCRIPTS)/route_detail.tcl
+	$(call top_stage,$<,$@,$(FLOW_SCRIPTS)/route_detail.tcl)
 
-$(TOP_DIR)/9_final.odb: $(TOP_DIR)/8_2_route.odb $(SLICE_SCRIPTS)/finish.tcl
-	$(call top_stage,$<,$@,$(SLICE_SCRIPTS)/finish.tcl)
+$(TOP_DIR)/9_final.odb: $(TOP_DIR)/8_2_route.odb $(FLOW_SCRIPTS)/finish.tcl
+	$(call top_stage,$<,$@,$(FLOW_SCRIPTS)/finish.tcl)
 
 # timing repair on the routed database, the last stage
-$(TOP_DIR)/10_eco.odb: $(TOP_DIR)/9_final.odb $(SLICE_SCRIPTS)/eco.tcl
-	$(call top_stage,$<,$@,$(SLICE_SCRIPTS)/eco.tcl)
+$(TOP_DIR)/10_eco.odb: $(TOP_DIR)/9_final.odb $(FLOW_SCRIPTS)/eco.tcl
+	$(call top_stage,$<,$@,$(FLOW_SCRIPTS)/eco.tcl)
 
 .PHONY: top-cts top-route top-final top-eco top-gds
 top-cts: $(TOP_DIR)/7_cts.odb
@@ -186,8 +186,8 @@ TOP_GDS_FILES = $(foreach vt,$(TOP_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(pats
 # the GDS is merged anew after the ECO stage reran.
 $(TOP_DIR)/final.def: $(TOP_DIR)/10_eco.odb
 	@test $@ -nt $< || (echo "$@ is older than $<"; false)
-$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(SLICE_DIR)/final.gds $(SLICE_SCRIPTS)/merge_gds.py | $(call slice_view,typical)
-	klayout -b -r $(SLICE_SCRIPTS)/merge_gds.py -rd design=$< -rd lefs="$(TOP_LEFS)" -rd gds="$(TOP_GDS_FILES)" \
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(SLICE_DIR)/final.gds $(FLOW_SCRIPTS)/merge_gds.py | $(call slice_view,typical)
+	klayout -b -r $(FLOW_SCRIPTS)/merge_gds.py -rd design=$< -rd lefs="$(TOP_LEFS)" -rd gds="$(TOP_GDS_FILES)" \
 		-rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd empty="fake*" -rd out=$@ > $(basename $@).gds.log 2>&1
 
 # scan shift simulation of a top stage with the netlists of the four slices inside, every chain at once:

@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. common setup.tcl]
 
 # supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. common setup.tcl]
 
 set block [ord::get_db_block]
 set db [ord::get_db]

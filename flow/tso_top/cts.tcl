@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] .. tso_slice setup.tcl]
+source [file join [file dirname [info script]] .. common setup.tcl]
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] .. tso_slice setup.tcl]
+source [file join [file dirname [info script]] .. common setup.tcl]
 
 set db [ord::get_db]
 set block [ord::get_db_block]
