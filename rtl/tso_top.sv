@@ -200,13 +200,15 @@ module tso_top
     .gated_clk   (axil_clk)
   );
 
-  // The constraints create axil_clk as core_clk divided by two at the gate, which holds only while the
-  // enable alternates. This checks that the bench, and any other source, drives it so.
+  // The constraints create axil_clk from the edges of clk that the gate keeps, which holds only while the
+  // enable is high in exactly every other cycle. This checks that any bench or source drives it so.
+`ifndef SYNTHESIS
   property aclken_alternates;
     @(posedge clk) disable iff (test_mode || !rst_n || !core_reset_n) s_axil_aclken != $past(s_axil_aclken);
   endproperty
 
   assert property (aclken_alternates);
+`endif
 
   tso_reset_sync u_axil_reset_sync (
     .clk         (axil_clk),

@@ -7,11 +7,13 @@ if {[info exists ::env(CORE_PERIOD_PS)]} {
 create_clock -name core_clk -period $core_period [get_ports clk]
 
 # register file clock
-# s_axil_aclken is high in every other core cycle, so the gate passes every second core_clk edge, and every
-# path between the two clocks is timed over one core period. The clock is created on the gate's output pin,
-# where the tree to the register file starts. It holds only while the enable is never high in two cycles in
-# a row, and the testbench drives it so.
-create_generated_clock -name axil_clk -source [get_ports clk] -divide_by 2 [get_pins u_axil_clock_gate*/GCLK]
+# s_axil_aclken is high in exactly every other core cycle, and the gate then passes one whole high phase of
+# clk. axil_clk is therefore high for half a core period and low for one and a half, so it is created by the
+# edges of clk that it keeps (rise at edge 1, fall at edge 2, rise at edge 5) and not as a 50% divided clock.
+# It starts at the gate's output pin, where the tree to the register file begins. The definition holds only
+# while the enable alternates. The assertion aclken_alternates in the top's RTL checks this in every
+# simulation of the top, and the testbench checks it at the port in every test.
+create_generated_clock -name axil_clk -source [get_ports clk] -edges {1 2 5} [get_pins u_axil_clock_gate*/GCLK]
 
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
