@@ -16,9 +16,10 @@ set outside [at_mean_arrival $clock]
 # The top registers every slice pin but the mac ones next to the slice. Its side of such a path is a
 # register's clock-to-output (a tenth of the period at the slow corner), the wire to the pin and a tenth
 # for skew between the two levels' trees, so it takes a quarter. The mac pins run on to the top's own
-# port, whose budget is 45%, and the top's port buffer and edge strip take 5% more.
+# port, whose budget is 45%. The top's port buffer, its wire across the edge strip and the skew between
+# the levels' trees take a tenth more, which still leaves the top 91 ps in the 909.091 ps revision.
 set top_side [expr {0.25 * $period}]
-set mac_share [expr {0.5 * $period}]
+set mac_share [expr {0.55 * $period}]
 set scan_share [expr {0.4 * $period}]
 
 # segments from the crossbar
