@@ -10,7 +10,7 @@ foreach corner {slow fast} {
 }
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-unset_case_analysis [get_ports {scan_en test_mode}]
+free_scan_ports
 report_worst_slack -max
 report_worst_slack -min
 

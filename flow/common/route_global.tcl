@@ -11,7 +11,7 @@ global_route -congestion_report_file $reports/congestion.rpt
 set ::clock_tree_built 1
 estimate_parasitics -global_routing
 read_sdc $::env(SDC_FILE)
-unset_case_analysis [get_ports {scan_en test_mode}]
+free_scan_ports
 report_worst_slack -max
 report_tns
 report_worst_slack -min

@@ -19,8 +19,20 @@ if {[file extension $::env(STAGE_IN)] eq ".odb"} {
 read_sdc $::env(SDC_FILE)
 
 # Scan enable and test mode stay free in the flow, so that they get buffer trees and the shift paths are
-# timed and repaired. Each sign-off mode holds them by case analysis.
-unset_case_analysis [get_ports {scan_en test_mode}]
+# timed and repaired. Each sign-off mode holds them by case analysis. They change only in the test modes,
+# whose scan clock has a 10 ns period, so their setup here is given as many whole cycles of each clock as
+# fit in it, and their hold stays at the launching edge. Timed at one core cycle, their trees to every
+# scan flop were buffered and sized for a period they never have to meet.
+proc free_scan_ports {} {
+    set ports [get_ports {scan_en test_mode}]
+    unset_case_analysis $ports
+    foreach clock [all_clocks] {
+        set cycles [expr {int(10000.0 / [get_property $clock period])}]
+        set_multicycle_path -setup -end $cycles -from $ports -to $clock
+        set_multicycle_path -hold -end [expr {$cycles - 1}] -from $ports -to $clock
+    }
+}
+free_scan_ports
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(PNR_DONT_USE)

@@ -18,7 +18,7 @@ detailed_placement
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_sdc $::env(SDC_FILE)
-unset_case_analysis [get_ports {scan_en test_mode}]
+free_scan_ports
 
 # setup, then hold at both corners
 repair_timing -setup
