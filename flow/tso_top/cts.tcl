@@ -24,6 +24,15 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis
 detailed_placement
 
+proc get_net_driver {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            return [$term getInst]
+        }
+    }
+    return ""
+}
+
 # A leaf behind a clock gate belongs to the register file's clock.
 proc behind_gate {net} {
     while {1} {
@@ -87,16 +96,31 @@ foreach entry $tables {
     if {$best eq ""} {
         error "no register leaf of the tree for [$inst getName]"
     }
-    $pin connect $best
-    puts "[$inst getName] clk on [$best getName], [expr {double($best_distance) / [$block getDbUnitsPerMicron]}] um from its driver"
+
+    # A table's clock pin loads a leaf as much as its registers together (25 fF) and lies up to 45 um from
+    # the leaf's buffer, so the leaf would miss the clock slew limit. The table gets its own buffer instead,
+    # a twin of the leaf's buffer on the same parent net, placed at its clock pin.
+    set leaf_buffer [get_net_driver $best]
+    set parent [[$leaf_buffer findITerm A] getNet]
+    set twin [odb::dbInst_create $block [$leaf_buffer getMaster] "clock_buffer_[$inst getName]"]
+    set twin_net [odb::dbNet_create $block "clock_net_[$inst getName]"]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect $parent
+    [$twin findITerm Y] connect $twin_net
+    $pin connect $twin_net
+    $twin setLocation [expr {int($x)}] [expr {int($y)}]
+    $twin setPlacementStatus PLACED
+    puts "[$inst getName] clk on [$twin getName] ([[$twin getMaster] getName]) beside [$leaf_buffer getName],\
+        [expr {double($best_distance) / [$block getDbUnitsPerMicron]}] um from it"
 }
+detailed_placement
 
 # Port budgets count from the mean arrival at the registers, so the constraints are read again once the
 # tree stands, and scan stays free as in every stage.
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_sdc $::env(SDC_FILE)
-unset_case_analysis [get_ports {scan_en test_mode}]
+free_scan_ports
 
 # setup, then hold at both corners
 repair_timing -setup
