@@ -74,6 +74,8 @@ $(TOP_DIR)/%: export TOP_KEEPOUT_STRIP = 20
 $(TOP_DIR)/%: export TOP_WEST_DENSITY = 0.35
 $(TOP_DIR)/%: export TOP_TABLE_CHANNEL = 10
 $(TOP_DIR)/%: export TOP_MACRO_HALO = 1.0
+$(TOP_DIR)/%: export TOP_GUIDE_STRIP = 15
+$(TOP_DIR)/%: export TOP_GATHER_HEIGHT = 40
 
 # layout settings
 $(TOP_DIR)/%: export PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* DHL* DLL* ICG*DC*
@@ -101,10 +103,13 @@ $(TOP_DIR)/3_floorplan.odb: $(TOP_DIR)/2_scan.odb $(TOP_SCRIPTS)/floorplan.tcl
 $(TOP_DIR)/4_pdn.odb: $(TOP_DIR)/3_floorplan.odb $(TOP_SCRIPTS)/pdn.tcl
 	$(call top_stage,$<,$@,$(TOP_SCRIPTS)/pdn.tcl)
 
-$(TOP_DIR)/5_pins.odb: $(TOP_DIR)/4_pdn.odb $(TOP_SCRIPTS)/pins.tcl
+$(TOP_DIR)/5_1_pins.odb: $(TOP_DIR)/4_pdn.odb $(TOP_SCRIPTS)/pins.tcl
 	$(call top_stage,$<,$@,$(TOP_SCRIPTS)/pins.tcl)
 
-$(TOP_DIR)/6_1_global.odb: $(TOP_DIR)/5_pins.odb $(FLOW_SCRIPTS)/place_global.tcl
+$(TOP_DIR)/5_2_guides.odb: $(TOP_DIR)/5_1_pins.odb $(TOP_SCRIPTS)/guides.tcl
+	$(call top_stage,$<,$@,$(TOP_SCRIPTS)/guides.tcl)
+
+$(TOP_DIR)/6_1_global.odb: $(TOP_DIR)/5_2_guides.odb $(FLOW_SCRIPTS)/place_global.tcl
 	$(call top_stage,$<,$@,$(FLOW_SCRIPTS)/place_global.tcl)
 
 $(TOP_DIR)/6_2_stitch.odb: $(TOP_DIR)/6_1_global.odb $(TOP_SCRIPTS)/scan_stitch.tcl
@@ -113,13 +118,14 @@ $(TOP_DIR)/6_2_stitch.odb: $(TOP_DIR)/6_1_global.odb $(TOP_SCRIPTS)/scan_stitch.
 $(TOP_DIR)/6_3_place.odb: $(TOP_DIR)/6_2_stitch.odb $(FLOW_SCRIPTS)/place_detail.tcl
 	$(call top_stage,$<,$@,$(FLOW_SCRIPTS)/place_detail.tcl)
 
-.PHONY: top-views top-synth top-scan top-floorplan top-pdn top-pins top-place
+.PHONY: top-views top-synth top-scan top-floorplan top-pdn top-pins top-guides top-place
 top-views: $(SLICE_LEF) $(foreach corner,slow typical fast,$(call slice_view,$(corner)))
 top-synth: $(TOP_DIR)/synth/synth.v
 top-scan: $(TOP_DIR)/2_scan.odb
 top-floorplan: $(TOP_DIR)/3_floorplan.odb
 top-pdn: $(TOP_DIR)/4_pdn.odb
-top-pins: $(TOP_DIR)/5_pins.odb
+top-pins: $(TOP_DIR)/5_1_pins.odb
+top-guides: $(TOP_DIR)/5_2_guides.odb
 top-place: $(TOP_DIR)/6_3_place.odb
 
 # pictures and the early sign-off check of the placed top
@@ -311,3 +317,9 @@ flat-timing-bad:
 	sed '/^tns max/d' $(FLAT_BAD)/period/func_SS/figures.rpt > $(FLAT_BAD)/cut.rpt
 	! python3 flow/flat_summary.py -o $(FLAT_BAD)/cut.txt $(FLAT_BAD)/cut.rpt
 	grep "^FAIL cannot read setup_tns" $(FLAT_BAD)/cut.txt
+
+# an own script on a stage's database, for diagnosis: make top-script SCRIPT=my.tcl STAGE=6_3_place
+.PHONY: top-script $(TOP_DIR)/script
+top-script: $(TOP_DIR)/script
+$(TOP_DIR)/script:
+	$(call top_stage,$(TOP_DIR)/$(STAGE).odb,$(TOP_DIR)/script.odb,$(SCRIPT))
