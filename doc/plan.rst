@@ -54,11 +54,11 @@ Clocks, resets and modes
 Clock      Source                                 Period                               Notes
 =========  =====================================  ===================================  ===================================================
 core_clk   port clk, mode func                    941.176 ps, 909.091 ps after the ECO every slice port is on this clock
-axil_clk   clock gate u_axil_clock_gate on clk    two core periods                     enable s_axil_aclken, test enable test_mode
+axil_clk   clock gate u_axil_clock_gate on clk    two core periods, high for one half  enable s_axil_aclken, test enable test_mode
 scan_clk   port clk, modes shift and capture      10 ns
 =========  =====================================  ===================================  ===================================================
 
-There are no asynchronous clocks. Paths between core_clk and axil_clk are synchronous and are timed over one core period, because the AXI4-Lite master and the register file share the phase that s_axil_aclken gives.
+There are no asynchronous clocks. s_axil_aclken is high in exactly every other core cycle, and the gate then passes one whole high phase of clk, so axil_clk is high for half a core period and low for one and a half. The constraints create it from the edges of clk that it keeps (edges 1, 2 and 5) rather than as a clock divided by two, so that pulse-width checks see its real waveform. Paths between core_clk and axil_clk are synchronous and are timed over one core period, because the AXI4-Lite master and the register file share the phase that s_axil_aclken gives. The top's RTL asserts in simulation that the enable alternates, and the testbench checks it at the port in every test.
 
 =========  =======  ==========  ==========
 Mode       scan_en  test_mode   clk
@@ -90,9 +90,13 @@ scan and test_mode     40%     4 ns in test modes  not critical
 
 Every port of either level is registered next to its pin, except the clock, the resets, s_axil_aclken and the scan ports, so the time left inside covers one register's clock-to-output or setup and the wire to the pin.
 
+The slice's pins toward the top's registers take a quarter of the period on the top's side, which covers a register's clock-to-output, the wire and the skew between the two levels' trees. The slice's MAC pins run on to the top's MAC ports, whose budget is 45%, so the slice times them with 55% outside. The top keeps 10% for its port buffer, the wire across the edge strip and the skew between the levels, which is 94 ps at 941 ps and 91 ps at 909 ps. mac_tready is the one MAC pin that enters logic in the slice (the egress count and its clock gates).
+
 Cells come from the RVT and LVT libraries. SLVT cells may take at most 25% of each level's standard cells by count (taps and fill excluded) in the base revision, so that the ECO revision stays within 35%.
 
-The slice's timing views lump the wire behind each output pin at its driver, so the slice holds its outputs to a 100 ps slew, which puts the last driver of every output beside its pin. The top holds every net to the kit cells' limit of 320 ps. The clock tree builder of the top reads the slices' insertion delay from their views (their minimum and maximum clock tree paths) and balances the slices' clock pins with it. The descriptor tables are hung on the top's register tree after it is built rather than on a tree of their own.
+The slice's timing views lump the wire behind each output pin at its driver, so the slice holds its outputs to a 100 ps slew, which puts the last driver of every output beside its pin. The top holds every net to the kit cells' limit of 320 ps. The clock tree builder of the top reads the slices' insertion delay from their views (their minimum and maximum clock tree paths) and balances the slices' clock pins with it. The descriptor tables are hung on the top's register tree after it is built rather than on a tree of their own. Each gets a buffer of its own, a twin of the nearest register leaf's buffer on the same parent net, because a table's clock pin (25 fF) loads a leaf as much as its registers together.
+
+The slices' timing views are written without the slice's own 5% OCV, because the top applies its 5% to every arc of a view as to its own cells. The memories inside keep the rest of their 10% (late 1.10 / 1.05, early 0.90 / 0.95), so that a path through a slice pin carries the same derates in the top's timing as in flat timing.
 
 Inside a slice, the known critical paths are the carry loop through the state macros' read data and the forward select (about 240 ps of macro clock-to-output with derate, a 4:1 macro select, the forward select and a 32-bit add), the pair select and chained merge of the buffer read, and the tracker match into the read address. Each of these has a register stage of its own in the table above.
 
