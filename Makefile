@@ -4,6 +4,7 @@ SHELL := /bin/bash
 
 include flow/flow.mk
 include flow/tso_top.mk
+include flow/handoff.mk
 -include model/model.mk
 
 SIGNOFF_OUT ?= build/signoff
@@ -15,6 +16,7 @@ help:
 	@echo "make bench     the bench at both levels"
 	@echo "make model     the protocol models (outside CI)"
 	@echo "make signoff   both levels to GDS, the sign-off command and the own checks (outside CI)"
+	@echo "make handoff   the views of a revision for chip integration, from built results (REVISION=base)"
 
 lock:
 	signoff lock
@@ -70,7 +72,8 @@ xcheck-bad:
 # run reads the slice's), then the project's own checks on the final layouts. Every step runs even when
 # an earlier one fails, and build/signoff/summary.txt lists each with its result.
 SIGNOFF_STEPS = signoff-slice signoff-top slice-check-final top-check-final slice-check-bad \
-	slice-scan-sim slice-scan-sim-bad top-scan-sim top-scan-sim-bad xcheck xcheck-bad flat-timing flat-timing-bad
+	slice-scan-sim slice-scan-sim-bad top-scan-sim top-scan-sim-bad xcheck xcheck-bad flat-timing flat-timing-bad \
+	handoff handoff-bad
 FINAL_STAGES = SLICE_SCAN_STAGE=9_eco TOP_SCAN_STAGE=10_eco
 
 .PHONY: signoff signoff-slice signoff-top
@@ -84,8 +87,10 @@ signoff:
 	done
 	! grep -q "^FAIL" build/signoff/summary.txt
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 signoff-slice: $(SLICE_DIR)/final.gds
-	signoff run signoff/tso_slice.toml -j $(THREADS)
+	signoff run signoff/tso_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-top: $(TOP_DIR)/final.gds
-	signoff run signoff/tso_top.toml -j $(THREADS)
+	signoff run signoff/tso_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
