@@ -79,6 +79,7 @@ $(TOP_DIR)/%: export TOP_GATHER_HEIGHT = 40
 
 # layout settings
 $(TOP_DIR)/%: export PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* DHL* DLL* ICG*DC*
+$(TOP_DIR)/%: export PNR_HOLD_CELLS := $(PNR_HOLD_CELLS)
 $(TOP_DIR)/%: export TAP_CELL = TAPCELL_ASAP7_75t_R
 $(TOP_DIR)/%: export TAP_DISTANCE = 25
 $(TOP_DIR)/%: export PLACE_DENSITY = 0.6

@@ -76,6 +76,26 @@ foreach flop $flops {
 }
 set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {lindex $item 3}]
 
+# Flops behind one clock gate follow each other in the order, at the place of the first of them. A shift
+# between flops of two clock nets meets the skew between them: in run S8 the 7,157 such links took 3,302
+# hold buffers, and the 2,596 links within one clock net took one.
+set first {}
+set keyed {}
+set index 0
+foreach flop $ordered {
+    set clock [[$flop findITerm CLK] getNet]
+    set group $index
+    if {[llength [$clock getBTerms]] == 0} {
+        if {![dict exists $first [$clock getName]]} {
+            dict set first [$clock getName] $index
+        }
+        set group [dict get $first [$clock getName]]
+    }
+    lappend keyed [list $group $index $flop]
+    incr index
+}
+set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+
 proc output_net {inst pin} {
     set term [$inst findITerm $pin]
     set net [$term getNet]
