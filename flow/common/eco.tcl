@@ -26,7 +26,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold
 
 # Unchanged cells are locked while the new and resized ones are legalised, so that only those move.
 set locked {}

@@ -19,18 +19,13 @@ if {[file extension $::env(STAGE_IN)] eq ".odb"} {
 read_sdc $::env(SDC_FILE)
 
 # Scan enable and test mode stay free in the flow, so that they get buffer trees and the shift paths are
-# timed and repaired. Each sign-off mode holds them by case analysis. They change only in the test modes,
-# whose scan clock has a 10 ns period, so their setup here is given as many whole cycles of each clock as
-# fit in it, and their hold stays at the launching edge. Timed at one core cycle, their trees to every
-# scan flop were buffered and sized for a period they never have to meet.
+# timed and repaired. Each sign-off mode holds them by case analysis, so no sign-off mode times their
+# trees. In test they change on the 10 ns scan clock, which leaves 6,000 ps after the tester's 40%, and
+# each level takes half of that, so that the two levels' trees add up within it. Timed at one core
+# cycle, their trees to every scan flop were buffered as if they switched in operation.
 proc free_scan_ports {} {
-    set ports [get_ports {scan_en test_mode}]
-    unset_case_analysis $ports
-    foreach clock [all_clocks] {
-        set cycles [expr {int(10000.0 / [get_property $clock period])}]
-        set_multicycle_path -setup -end $cycles -from $ports -to $clock
-        set_multicycle_path -hold -end [expr {$cycles - 1}] -from $ports -to $clock
-    }
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    set_max_delay 3000 -from [get_ports {scan_en test_mode}]
 }
 free_scan_ports
 
@@ -41,4 +36,17 @@ source $::env(LAYOUT_OPTIONS)
 proc save_stage {} {
     write_db $::env(STAGE_OUT)
     write_def [file rootname $::env(STAGE_OUT)].def
+}
+
+# The kit's delay cells fall under the bar on its weakest cells, yet hold repair needs them. Without them
+# it strings BUFx2 cells of about 11 ps each at the fast corner, up to eight on one path. They are freed
+# for hold repair alone, and the input port buffers are kept from it meanwhile: resized to a delay cell,
+# one drove its wire to 324 ps of slew at sign-off, over the 320 ps limit.
+proc repair_hold {} {
+    set port_buffers [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [all_inputs]] -filter "direction == input"]]
+    set_dont_touch $port_buffers
+    unset_dont_use $::env(PNR_HOLD_CELLS)
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    set_dont_use $::env(PNR_HOLD_CELLS)
+    unset_dont_touch $port_buffers
 }

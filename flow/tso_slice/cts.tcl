@@ -22,7 +22,7 @@ free_scan_ports
 
 # setup, then hold at both corners
 repair_timing -setup
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold
 detailed_placement
 estimate_parasitics -placement
 check_placement
