@@ -64,11 +64,11 @@
       "+test=latency +seed=2",
       "+test=ordering +seed=3",
       "+test=window +seed=4",
-      "+test=gaps +seed=5",
-      "+test=drops +seed=6",
+      "+test=gaps,tunnel +seed=5",
+      "+test=drops,saturation +seed=6",
       "+test=connections +seed=7",
       "+test=posts +seed=8",
-      "+test=core_reset +seed=9",
+      "+test=core_reset,bridge +seed=9",
       "+test=axil_reset +seed=10",
       "+test=registers +seed=11",
       "+test=occupancy +seed=12"

@@ -146,7 +146,7 @@ A segment whose ``tlast`` does not come on beat ceil(frame_len / 32) sets STATUS
 Latency
 ~~~~~~~
 
-A head that is admitted at once reaches the slice's input register 3 cycles after its transfer at the engine port, and 4 cycles on port 0, whose path has one more register stage around the keep-out. An in-order segment through an idle slice then reaches the MAC port at most 10 cycles after it enters the slice's input register. The figure ``slice_latency_cycles`` is the longest first-beat latency from the engine port to the MAC port less these 3 or 4 cycles.
+A head that is admitted at once reaches the slice's input register 3 cycles after its transfer at the engine port, and 4 cycles on port 0, whose path has one more register stage around the keep-out. An in-order segment through an idle slice then reaches the MAC port 7 cycles after it enters the slice's input register. The requirement allows at most 10. The figure ``slice_latency_cycles`` is the longest first-beat latency from the engine port to the MAC port less these 3 or 4 cycles.
 
 Two engines for one port
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -32,3 +32,23 @@ top 92      tracker entry 31 of slice 3 only, latency      not proved; entry 31 
 The proofs ran on set-ups outside the repository (the carry against a model of ``fakeregfile_128x64`` written for the purpose, the send table with its SRAM cut at its pins) and are not part of ``make``. A deliberately broken carry gave a counterexample at step 7, so the miter is not vacuous. The ``held_back`` term of ``tso_read_engine.sv`` is redundant, and stays, since the RTL is frozen.
 
 With the new phase, the mutation check catches 29 of 30 and 19 of 20 in the slice (96.7% and 95%, survivors 6 and 94), and 28 of 30 and 17 of 20 in the top (93.3% and 85%, survivors 4, 20, 90, 92 and 109), on the same draw. These figures are from ``signoff run --only lock,design,bench,coverage,mutants`` at both levels on commit aa9845e, where the bench passed all twelve runs at both levels with the same coverage as before (slice 100% of lines and branches, top 100% of lines and 494 of 495 branches).
+
+Latency mutants
+---------------
+
+Top mutants 109 and 92 start a cut-through read one cycle late. Mutant 109 does it in u_slice0 whenever the expected head is written in the cycle it matches, and mutant 92 only when that head lies in tracker entry 31 of u_slice3. The specification bounds the first-beat latency through an idle slice at 10 cycles, and the ``latency`` test reported only the longest, so 8 cycles passed. The test now requires each of its 24 segments to reach the MAC exactly 7 cycles after the slice input register, which is 10 cycles after its transfer at the engine port and 11 on port 0. Seven is the RTL's own figure, recorded as ``bench_slice_latency_cycles`` in every run so far, and a change to the cut-through path must change the bench's constant with it. Mutant 109 now fails on every segment of port 0, for example ``port 0 send 1821 index 0 reached the MAC 8 cycles after the slice input register, expected exactly 7``.
+
+Mutant 92 cannot be reached with frames of 1 to 1,792 bytes. Entries are taken lowest first, and the next free entry is chosen at each insert, so entry 31 is chosen only at an insert that finds entries 0 to 30 held. The crossbar admits a segment other than the expected one only while at most 56 stripes are then in use, and every segment takes at least two, so at most 28 segments are held when the last such segment enters. After it only segments with the expected key enter, each once the one before has been released. A released segment gives up its entry four cycles after its last read is issued, before the next key has reached the crossbar, so at most two of them are held beside the 28, and no more than 30 entries are in use at once. A probe outside the repository saw entry 29 as the highest in any run of the bench (in ``occupancy`` and ``window``). A frame_len of 0, which the specification forbids, takes one stripe and could reach entry 31. This is an argument from the RTL and was not proved by a tool.
+
+The mutation check, with the draw unchanged, now gives these counts (``signoff run --only lock,design,bench,mutants`` at each level, where the bench passed all twelve runs):
+
+=================  ====================  ====================
+Draw               Before                After
+=================  ====================  ====================
+top, all           28 of 30 (93.3%)      28 of 30 (93.3%)
+top, control       17 of 20 (85%)        18 of 20 (90%)
+slice, all         29 of 30 (96.7%)      29 of 30 (96.7%)
+slice, control     19 of 20 (95%)        19 of 20 (95%)
+=================  ====================  ====================
+
+The top's survivors are 4, 20, 90 and 92, and the slice's are still 6 and 94.

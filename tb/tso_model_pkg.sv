@@ -131,6 +131,7 @@ package tso_model_pkg;
     bit [15:0] ip_sum;
     bit [15:0] tcp_sum;
     bit real_headers;
+    int outer_offset;
     int engine_beats;
     bit [31:0] keep[];
     byte unsigned data[];
@@ -154,6 +155,7 @@ package tso_model_pkg;
 
     function new();
       gap_beat = -1;
+      outer_offset = -1;
       engine_first_cycle = -1;
       engine_last_cycle = -1;
       mac_first_cycle = -1;
@@ -234,8 +236,6 @@ package tso_model_pkg;
     // frame contents
     function void fill(tso_random random_source, bit [31:0] source_address, bit [31:0] destination_address, bit allow_real);
       int candidates[$];
-      int header;
-      int transport;
       int last_bytes;
       bit placed;
 
@@ -259,33 +259,7 @@ package tso_model_pkg;
           ip_offset = 7;
         else
           ip_offset = candidates[random_source.range(0, candidates.size() - 1)];
-        tcp_offset = ip_offset + 10;
-        header = 2 * ip_offset;
-        transport = 2 * tcp_offset;
-        if (header >= 14) begin
-          data[header - 2] = 8'h08;
-          data[header - 1] = 8'h00;
-        end
-        data[header + 0] = 8'h45;
-        data[header + 1] = 8'h00;
-        data[header + 2] = (frame_len - header) >> 8;
-        data[header + 3] = (frame_len - header) & 8'hFF;
-        data[header + 6] = 8'h40;
-        data[header + 7] = 8'h00;
-        data[header + 8] = 8'd64;
-        data[header + 9] = 8'd6;
-        for (int i = 0; i < 4; i++) begin
-          data[header + 12 + i] = source_address[31 - 8 * i -: 8];
-          data[header + 16 + i] = destination_address[31 - 8 * i -: 8];
-        end
-        data[transport + 12] = 8'h50;
-        data[transport + 13] = 8'h18;
-        data[transport + 18] = 8'h00;
-        data[transport + 19] = 8'h00;
-        payload_len = frame_len - transport - 20;
-        ip_sum = fold(word_sum(data, header, header + 20) - word_at(data, header + 4) - word_at(data, header + 10));
-        tcp_sum = fold(6 + (frame_len - transport) + word_sum(data, transport, frame_len)
-                       - word_at(data, transport + 4) - word_at(data, transport + 6) - word_at(data, transport + 16));
+        put_headers(source_address, destination_address);
       end else begin
         // odd layout: only the four fields must fit without overlap
         placed = 0;
@@ -312,6 +286,108 @@ package tso_model_pkg;
         if (random_source.chance(5))
           tcp_sum = random_source.chance(50) ? 16'hFFFF : 16'h0000;
       end
+    endfunction
+
+    // IPv4 and TCP headers at ip_offset, with the sums that the engine would give
+    function void put_headers(bit [31:0] source_address, bit [31:0] destination_address);
+      int header;
+      int transport;
+      tcp_offset = ip_offset + 10;
+      header = 2 * ip_offset;
+      transport = 2 * tcp_offset;
+      if (header >= 14) begin
+        data[header - 2] = 8'h08;
+        data[header - 1] = 8'h00;
+      end
+      data[header + 0] = 8'h45;
+      data[header + 1] = 8'h00;
+      data[header + 2] = (frame_len - header) >> 8;
+      data[header + 3] = (frame_len - header) & 8'hFF;
+      data[header + 6] = 8'h40;
+      data[header + 7] = 8'h00;
+      data[header + 8] = 8'd64;
+      data[header + 9] = 8'd6;
+      for (int i = 0; i < 4; i++) begin
+        data[header + 12 + i] = source_address[31 - 8 * i -: 8];
+        data[header + 16 + i] = destination_address[31 - 8 * i -: 8];
+      end
+      data[transport + 12] = 8'h50;
+      data[transport + 13] = 8'h18;
+      data[transport + 18] = 8'h00;
+      data[transport + 19] = 8'h00;
+      payload_len = frame_len - transport - 20;
+      ip_sum = fold(word_sum(data, header, header + 20) - word_at(data, header + 4) - word_at(data, header + 10));
+      tcp_sum = fold(6 + (frame_len - transport) + word_sum(data, transport, frame_len)
+                     - word_at(data, transport + 4) - word_at(data, transport + 6) - word_at(data, transport + 16));
+    endfunction
+
+    // VXLAN: outer Ethernet, optionally VLAN-tagged, outer IPv4, UDP to port 4789, VXLAN, then the inner
+    // Ethernet frame, so the inner IPv4 header lies at byte 64, or 68 with the tag
+    function void fill_tunnel(tso_random random_source, bit [31:0] source_address, bit [31:0] destination_address,
+                              bit [31:0] outer_source, bit [31:0] outer_destination, bit vlan);
+      int udp;
+      int vxlan;
+      int inner;
+      int last_bytes;
+      bit [15:0] checksum;
+
+      engine_beats = beats();
+      data = new[engine_beats * KEEP_W];
+      for (int i = 0; i < data.size(); i++)
+        data[i] = random_source.range(0, 255);
+      keep = new[engine_beats];
+      for (int b = 0; b < engine_beats; b++)
+        keep[b] = '1;
+      last_bytes = frame_len - KEEP_W * (engine_beats - 1);
+      keep[engine_beats - 1] = last_bytes == KEEP_W ? 32'hFFFF_FFFF : (32'd1 << last_bytes) - 1;
+
+      // outer Ethernet and IPv4
+      outer_offset = vlan ? 18 : 14;
+      if (vlan) begin
+        data[12] = 8'h81;
+        data[13] = 8'h00;
+        data[14] = data[14] & 8'h0F;
+      end
+      data[outer_offset - 2] = 8'h08;
+      data[outer_offset - 1] = 8'h00;
+      data[outer_offset + 0] = 8'h45;
+      data[outer_offset + 1] = 8'h00;
+      data[outer_offset + 2] = (frame_len - outer_offset) >> 8;
+      data[outer_offset + 3] = (frame_len - outer_offset) & 8'hFF;
+      data[outer_offset + 6] = 8'h40;
+      data[outer_offset + 7] = 8'h00;
+      data[outer_offset + 8] = 8'd64;
+      data[outer_offset + 9] = 8'd17;
+      data[outer_offset + 10] = 8'h00;
+      data[outer_offset + 11] = 8'h00;
+      for (int i = 0; i < 4; i++) begin
+        data[outer_offset + 12 + i] = outer_source[31 - 8 * i -: 8];
+        data[outer_offset + 16 + i] = outer_destination[31 - 8 * i -: 8];
+      end
+      checksum = ~fold(word_sum(data, outer_offset, outer_offset + 20));
+      data[outer_offset + 10] = checksum[15:8];
+      data[outer_offset + 11] = checksum[7:0];
+
+      // UDP without a checksum, as IPv4 allows, and VXLAN with a valid network identifier
+      udp = outer_offset + 20;
+      data[udp + 0] = data[udp + 0] | 8'hC0;
+      data[udp + 2] = 8'h12;
+      data[udp + 3] = 8'hB5;
+      data[udp + 4] = (frame_len - udp) >> 8;
+      data[udp + 5] = (frame_len - udp) & 8'hFF;
+      data[udp + 6] = 8'h00;
+      data[udp + 7] = 8'h00;
+      vxlan = udp + 8;
+      data[vxlan + 0] = 8'h08;
+      data[vxlan + 1] = 8'h00;
+      data[vxlan + 2] = 8'h00;
+      data[vxlan + 3] = 8'h00;
+      data[vxlan + 7] = 8'h00;
+
+      inner = vxlan + 8 + 14;
+      ip_offset = inner / 2;
+      real_headers = 1;
+      put_headers(source_address, destination_address);
     endfunction
 
     function bit fields_apart();
@@ -366,6 +442,8 @@ package tso_model_pkg;
       ip_total = fold(word_sum(image, header, header + 20));
       tcp_total = fold(longint'(source_address[31:16]) + source_address[15:0] + destination_address[31:16] + destination_address[15:0]
                        + 6 + (frame_len - transport) + word_sum(image, transport, frame_len));
+      if (outer_offset >= 0 && fold(word_sum(image, outer_offset, outer_offset + 20)) != 16'hFFFF)
+        return $sformatf("outer IPv4 header sums to %h, not ffff", fold(word_sum(image, outer_offset, outer_offset + 20)));
       if (ip_total != 16'hFFFF)
         return $sformatf("IPv4 header sums to %h, not ffff", ip_total);
       if (tcp_total != 16'hFFFF)
@@ -387,6 +465,7 @@ package tso_model_pkg;
       twin.ip_sum = ip_sum;
       twin.tcp_sum = tcp_sum;
       twin.real_headers = real_headers;
+      twin.outer_offset = outer_offset;
       twin.engine_beats = engine_beats;
       twin.keep = keep;
       twin.data = data;
@@ -522,6 +601,7 @@ package tso_model_pkg;
     bit [31:0] status_ongoing;
     int drops[PORTS];
     int post_errors;
+    int receiver_checks;
 
     function new();
       for (int p = 0; p < PORTS; p++)
@@ -726,8 +806,11 @@ package tso_model_pkg;
       connection.seq = head_seq[port][chosen] + segment.payload_len;
       connection.id = head_id[port][chosen] + 1;
       connection.remember();
-      if (message == "" && alive[port][chosen])
+      if (message == "" && alive[port][chosen]) begin
         message = segment.receiver_check(images[port][chosen], connection.source_address, connection.destination_address);
+        if (segment.real_headers && segment.engine_beats >= segment.beats())
+          receiver_checks++;
+      end
       return message;
     endfunction
 

@@ -13,11 +13,18 @@ module tso_tb;
   localparam int MAX_PRINTED = 40;
   localparam longint FOREVER = 64'h3FFF_FFFF_FFFF_FFFF;
 
+  // The specification bounds the first-beat latency through an idle slice at 10 cycles. The bench holds
+  // the RTL to its own 7, so that a cycle lost in the cut-through path fails.
+  localparam int SLICE_LATENCY = 7;
+  localparam int COUNTER_MAX = 65535;
+
   // run settings
   string test_name;
+  string test_list[$];
   int seed;
   real period_ns;
   longint cycle_limit;
+  longint aclken_fault;
 
   tso_random random_source;
   tso_model model;
@@ -39,6 +46,7 @@ module tso_tb;
   wire [ALL_CHAINS-1:0] scan_out;
   bit axil_edge_now;
   bit axil_edge_before;
+  bit aclken_started;
 
   // engines
   logic eng_tvalid[PORTS];
@@ -204,6 +212,7 @@ module tso_tb;
   int feed_conns[PORTS][$];
   int length_list[PORTS][$];
   bit feed_displaced[PORTS];
+  bit tunnel_headers;
 
   // measurements
   longint mac_beats[PORTS];
@@ -215,6 +224,7 @@ module tso_tb;
   longint last_accept_cycle;
   int completion_ports[$];
   tso_segment last_retired[PORTS];
+  longint retired_count;
 
   // reset windows, in core edges
   longint core_quiet_at;
@@ -234,6 +244,9 @@ module tso_tb;
   longint axil_last_aw;
   longint axil_last_w;
   longint axil_last_ar;
+  longint first_awready;
+  longint first_wready;
+  longint first_arready;
   logic [40:0] axil_outputs_before;
   bit axil_armed;
   bit b_hold;
@@ -246,6 +259,9 @@ module tso_tb;
   logic [DATA_W+KEEP_W:0] mac_held[PORTS];
   bit cpl_held_valid;
   logic [CPL_W-1:0] cpl_held;
+
+  // sends that hold each port's current slot while the counters are driven to saturation
+  tso_send saturation_sends[PORTS];
 
   // reads made during traffic, checked against the connection's history at the end
   int deferred_port[$];
@@ -305,7 +321,10 @@ module tso_tb;
     cycle = cycle + 1;
     axil_edge_before = axil_edge_now;
     axil_edge_now = s_axil_aclken;
-    s_axil_aclken <= !s_axil_aclken;
+    if (aclken_fault > 0 && cycle >= aclken_fault && s_axil_aclken)
+      aclken_fault = 0;
+    else
+      s_axil_aclken <= !s_axil_aclken;
     if (checking) begin
       reset_window_check();
       axil_monitor();
@@ -325,6 +344,14 @@ module tso_tb;
     end
     -> step_done;
   end
+
+  // The constraints define axil_clk by the edges of clk, which holds only while s_axil_aclken is high in
+  // exactly every other core cycle. +aclken_fault=N holds it high for two cycles once, from cycle N.
+  always @(posedge clk)
+    aclken_started <= 1;
+
+  assert property (@(posedge clk) aclken_started |-> s_axil_aclken != $past(s_axil_aclken))
+    else fail("s_axil_aclken held its level over two core edges, so axil_clk lost an edge");
 
   // ports must stay quiet while the logic behind them is in reset
   task automatic reset_window_check();
@@ -385,6 +412,14 @@ module tso_tb;
     bit ar;
     bit r;
     outputs = {s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_bresp, s_axil_rvalid, s_axil_rresp, s_axil_rdata};
+    if (axil_edge_now) begin
+      if (first_awready < 0 && s_axil_awready)
+        first_awready = cycle;
+      if (first_wready < 0 && s_axil_wready)
+        first_wready = cycle;
+      if (first_arready < 0 && s_axil_arready)
+        first_arready = cycle;
+    end
     if (axil_armed && !axil_edge_before && outputs !== axil_outputs_before && !in_axil_reset_span())
       fail($sformatf("AXI4-Lite outputs changed after a core edge that is not an axil_clk edge (%h to %h)", axil_outputs_before, outputs));
     axil_outputs_before = outputs;
@@ -497,6 +532,7 @@ module tso_tb;
     int port;
     tso_send send;
     port = segment.port;
+    retired_count++;
     if (plan_order[port].size() > 0 && plan_order[port][0] == segment)
       void'(plan_order[port].pop_front());
     else
@@ -510,6 +546,9 @@ module tso_tb;
       // the top's stages from the engine port to the slice input register: 3, and 4 on port 0
       latency = int'(segment.mac_first_cycle - segment.engine_first_cycle) - (segment.port == 0 ? 4 : 3);
       note($sformatf("%s of %0d beats: first beat at the MAC %0d cycles after it entered the slice", segment.name(), segment.beats(), latency));
+      if (latency != SLICE_LATENCY)
+        fail($sformatf("%s reached the MAC %0d cycles after the slice input register, expected exactly %0d (engine port at %0d, MAC at %0d)",
+                       segment.name(), latency, SLICE_LATENCY, segment.engine_first_cycle, segment.mac_first_cycle));
       if (latency > latency_max)
         latency_max = latency;
     end
@@ -702,6 +741,8 @@ module tso_tb;
 
   function automatic int frame_length(int beats);
     int low;
+    if (tunnel_headers && beats == MAX_FRAME_BEATS && random_source.chance(25))
+      return 32 * MAX_FRAME_BEATS;
     low = 32 * (beats - 1) + 1;
     if (low < 18)
       low = 18;
@@ -719,6 +760,11 @@ module tso_tb;
     segment.conn = send.conn;
     segment.owner = send;
     segment.frame_len = frame_length(beats);
+    if (tunnel_headers) begin
+      segment.fill_tunnel(random_source, connection.source_address, connection.destination_address,
+                          {8'd172, 8'd16, 8'(send.port), 8'd1}, {8'd172, 8'd16, 8'(send.port), 8'd2}, random_source.chance(30));
+      return segment;
+    end
     segment.fill(random_source, connection.source_address, connection.destination_address, 1);
     if (header_offset >= 0 && 2 * header_offset + 40 <= segment.frame_len) begin
       while (!segment.real_headers || segment.ip_offset != header_offset)
@@ -1338,12 +1384,12 @@ module tso_tb;
     tick(16);
   endtask
 
-  // workload: all four ports at full rate
-  task automatic test_workload();
+  // all four ports at full rate; lowest gives the slowest slice over the window in Gb/s
+  task automatic sustained_traffic(output real lowest, input bit full_rate);
     int window;
     longint start;
+    longint beats_begin[PORTS];
     longint beats_start[PORTS];
-    real lowest;
     setup_connections(2);
     for (int e = 0; e < PORTS; e++)
       engine_ports[e] = 1 << e;
@@ -1365,6 +1411,8 @@ module tso_tb;
         queue_for_dispatch(send.segments[i], i < 4 ? i : 0);
       feed_displaced[p] = 1;
     end
+    for (int p = 0; p < PORTS; p++)
+      beats_begin[p] = mac_beats[p];
     start_feeder();
 
     start = cycle + 6000;
@@ -1372,7 +1420,7 @@ module tso_tb;
       bit warm;
       warm = 1;
       for (int p = 0; p < PORTS; p++)
-        if (mac_beats[p] < 400)
+        if (mac_beats[p] - beats_begin[p] < 400)
           warm = 0;
       if (warm)
         break;
@@ -1392,9 +1440,38 @@ module tso_tb;
       note($sformatf("slice %0d: %0d beats in %0d cycles, %.2f Gb/s", p, mac_beats[p] - beats_start[p], window, rate));
       if (rate < lowest)
         lowest = rate;
+      if (full_rate && mac_beats[p] - beats_start[p] < window)
+        fail($sformatf("MAC %0d took %0d beats in %0d cycles, %.2f Gb/s against %.2f Gb/s at one beat a cycle", p,
+                       mac_beats[p] - beats_start[p], window, rate, DATA_W / period_ns));
     end
-    $display("FIGURE slice_gbps %.2f", lowest);
     stop_feeder();
+  endtask
+
+  // workload: all four ports at full rate
+  task automatic test_workload();
+    real lowest;
+    sustained_traffic(lowest, 0);
+    $display("FIGURE slice_gbps %.2f", lowest);
+  endtask
+
+  // the workload with a VXLAN header in front of every segment, and frames of up to 1,792 bytes, each
+  // checked at the MAC as a receiver checks it
+  task automatic test_tunnel();
+    real lowest;
+    longint retired_before;
+    int checks_before;
+    tunnel_headers = 1;
+    retired_before = retired_count;
+    checks_before = model.receiver_checks;
+    sustained_traffic(lowest, 1);
+    drain();
+    tunnel_headers = 0;
+    note($sformatf("%0d tunneled segments reached the MACs, %0d of them checked as a receiver checks them",
+                   retired_count - retired_before, model.receiver_checks - checks_before));
+    if (model.receiver_checks - checks_before != retired_count - retired_before)
+      fail($sformatf("%0d of %0d tunneled segments had their checksums checked", model.receiver_checks - checks_before,
+                     retired_count - retired_before));
+    $display("FIGURE slice_gbps %.2f", lowest);
   endtask
 
   // first-beat latency through an idle slice
@@ -1986,6 +2063,73 @@ module tso_tb;
     end
   endtask
 
+  // one-beat segments beyond the count of the port's current send, each dropped as out of range
+  task automatic range_drops(int port, int count);
+    tso_segment stray;
+    stray = stray_segment(saturation_sends[port], 500, 1);
+    repeat (count) begin
+      force_segment(port, stray);
+      model.drop_counted(port);
+    end
+    model.event_must(port, STATUS_RANGE);
+    while (forced[port].size() > 0 || engine_segment[port] != null)
+      tick();
+  endtask
+
+  // posts of count 0, each discarded
+  task automatic discarded_posts(int count);
+    for (int i = 0; i < count; i++) begin
+      while (post_queue.size() > 2)
+        tick();
+      post_discarded(random_source.range(0, SENDS - 1), i % PORTS, 0);
+    end
+    while (post_queue.size() > 0 || post_current != null)
+      tick();
+  endtask
+
+  task automatic saturation_step(int count);
+    fork
+      range_drops(0, count);
+      range_drops(1, count);
+      range_drops(2, count);
+      range_drops(3, count);
+      discarded_posts(count);
+    join
+    settle();
+    check_counters();
+  endtask
+
+  // DROPS_N and POST_ERRORS driven one short of 65,535, to it, and past it
+  task automatic test_saturation();
+    bit [31:0] value;
+    setup_connections(1);
+    for (int e = 0; e < PORTS; e++)
+      engine_ports[e] = 0;
+    for (int p = 0; p < PORTS; p++)
+      saturation_sends[p] = plan_send(p, feed_conns[p][0], 1, 1, 1, 0);
+    for (int p = 0; p < PORTS; p++)
+      wait_accepted(saturation_sends[p]);
+    tick(40);
+
+    saturation_step(COUNTER_MAX - 1);
+    saturation_step(1);
+    saturation_step(300);
+    for (int p = 0; p < PORTS; p++) begin
+      read_register(REG_DROPS + 4 * p, value);
+      if (value != COUNTER_MAX)
+        fail($sformatf("DROPS_%0d reads %h after %0d drops, expected it to hold at %h", p, value, COUNTER_MAX + 300, COUNTER_MAX));
+    end
+    read_register(REG_POST_ERRORS, value);
+    if (value != COUNTER_MAX)
+      fail($sformatf("POST_ERRORS reads %h after %0d discarded posts, expected it to hold at %h", value, COUNTER_MAX + 300, COUNTER_MAX));
+    note($sformatf("DROPS_0 to DROPS_3 and POST_ERRORS hold at %h after %0d events each", COUNTER_MAX, COUNTER_MAX + 300));
+
+    for (int p = 0; p < PORTS; p++)
+      force_segment(p, saturation_sends[p].segments[0]);
+    for (int p = 0; p < PORTS; p++)
+      wait_completed(saturation_sends[p]);
+  endtask
+
   // connection state, carry and register writes
   task automatic test_connections();
     bit [63:0] value;
@@ -2321,6 +2465,53 @@ module tso_tb;
     end
   endtask
 
+  // A state command offered at each core cycle around the end of a core reset reaches the bridge as
+  // early as the register file passes it on, and must act once the core is ready.
+  task automatic test_bridge();
+    bit [63:0] state;
+    setup_connections(1);
+    for (int offset = -8; offset <= 8; offset++) begin
+      int port;
+      int conn;
+      longint offered;
+      tso_connection connection;
+      port = (offset + 8) % PORTS;
+      conn = feed_conns[port][0];
+      connection = model.connections[port][conn];
+      write_register(REG_CONN_SELECT, {14'd0, port[1:0], 7'd0, conn[8:0]});
+      write_register(REG_CONN_SEQ, random_source.next());
+      write_register(REG_CONN_ID_SEED, {connection.seed, 16'(random_source.range(0, 65535))});
+      if (offset % 2 != 0)
+        tick();
+      fork
+        begin
+          rst_n <= 0;
+          core_quiet_at = -1;
+          core_ready_at = -1;
+          core_reset_first = cycle + 1;
+          core_reset_release = FOREVER;
+          tick(4);
+          model.core_reset();
+          tick(8);
+          rst_n <= 1;
+          core_reset_release = cycle + 1;
+        end
+        begin
+          bit [1:0] response;
+          tick(12 + offset);
+          offered = cycle;
+          state_command(COMMAND_WRITE, response);
+          if (axil_last_aw <= core_reset_release + 4 || axil_last_w <= core_reset_release + 4)
+            fail($sformatf("CONN_COMMAND taken at %0d and %0d, before the slices left reset at %0d", axil_last_aw, axil_last_w,
+                           core_reset_release + 4));
+        end
+      join
+      note($sformatf("CONN_COMMAND offered %0d cycles after R, taken at R+%0d", offered - core_reset_release,
+                     (axil_last_aw > axil_last_w ? axil_last_aw : axil_last_w) - core_reset_release));
+      read_connection(port, conn, state);
+    end
+  endtask
+
   // core reset alone in mid-traffic
   task automatic test_core_reset();
     int kept[PORTS];
@@ -2329,6 +2520,9 @@ module tso_tb;
     bit [31:0] value;
     bit [63:0] state;
     longint reset_edge;
+    longint command_aw;
+    longint command_w;
+    longint control_ar;
     tso_send first_sends[PORTS];
     tso_connection connection;
 
@@ -2391,13 +2585,13 @@ module tso_tb;
                          cycle - reset_edge));
         model.state_write_lost(1, scratch);
 
-        // the same command again, offered while the core may still be in reset
+        // the same command again, offered while the core is still in reset
         offered = cycle;
+        if (offered >= core_reset_release)
+          fail($sformatf("CONN_COMMAND meant for the end of the reset was offered at %0d, after the reset", offered));
         state_command(COMMAND_WRITE, response);
-        taken = axil_last_aw > axil_last_w ? axil_last_aw : axil_last_w;
-        if (offered < core_reset_release + 4 && taken > core_reset_release + 4 + 10)
-          fail($sformatf("write offered at %0d taken at %0d, more than four axil_clk cycles after the slices left reset at %0d",
-                         offered, taken, core_reset_release + 4));
+        command_aw = axil_last_aw;
+        command_w = axil_last_w;
       end
       begin
         bit [1:0] response;
@@ -2418,10 +2612,10 @@ module tso_tb;
         while (cycle < reset_edge + 6)
           tick();
         offered = cycle;
+        if (offered >= core_reset_release)
+          fail($sformatf("CONTROL read meant for the end of the reset was offered at %0d, after the reset", offered));
         read_register(REG_CONTROL, value);
-        if (offered < core_reset_release + 4 && axil_last_ar > core_reset_release + 4 + 10)
-          fail($sformatf("read offered at %0d taken at %0d, more than four axil_clk cycles after the slices left reset at %0d",
-                         offered, axil_last_ar, core_reset_release + 4));
+        control_ar = axil_last_ar;
       end
       begin
         tick(3);
@@ -2448,12 +2642,37 @@ module tso_tb;
         tick(6);
         rst_n <= 1;
         core_reset_release = cycle + 1;
+        first_awready = -1;
+        first_wready = -1;
+        first_arready = -1;
       end
     join
     if (core_reset_first != reset_edge)
       fail($sformatf("bench placed the reset at %0d instead of %0d", core_reset_first, reset_edge));
     for (int p = 0; p < 3; p++)
       wait_completed(first_sends[p]);
+
+    // Every port had a transfer waiting when the reset ended, and each is taken at the first edge at
+    // which its ready is high. The engine and post readies are registers that the top computes normally
+    // from R+4, so they are high at R+5, and the AXI4-Lite readies rise within four axil_clk cycles
+    // after R+5.
+    for (int p = 0; p < PORTS; p++)
+      if (first_sends[p].segments[0].engine_first_cycle != core_reset_release + 5)
+        fail($sformatf("s_eng%0d_tready took its first beat after the core reset at R+%0d, expected R+5", p,
+                       first_sends[p].segments[0].engine_first_cycle - core_reset_release));
+    if (first_sends[0].accept_cycle != core_reset_release + 5)
+      fail($sformatf("s_post_ready took the first post after the core reset at R+%0d, expected R+5",
+                     first_sends[0].accept_cycle - core_reset_release));
+    if (first_awready < 0 || first_wready < 0 || first_arready < 0
+        || first_awready > core_reset_release + 13 || first_wready > core_reset_release + 13 || first_arready > core_reset_release + 13)
+      fail($sformatf("AXI4-Lite readies after the core reset rose at R+%0d, R+%0d and R+%0d (aw, w, ar), expected by R+13",
+                     first_awready - core_reset_release, first_wready - core_reset_release, first_arready - core_reset_release));
+    if (command_aw != first_awready || command_w != first_wready || control_ar != first_arready)
+      fail($sformatf("accesses waiting through the core reset were taken at R+%0d, R+%0d and R+%0d, their readies rose at R+%0d, R+%0d and R+%0d",
+                     command_aw - core_reset_release, command_w - core_reset_release, control_ar - core_reset_release,
+                     first_awready - core_reset_release, first_wready - core_reset_release, first_arready - core_reset_release));
+    note($sformatf("after the core reset: engines and posts taken at R+5, AXI4-Lite aw, w and ar at R+%0d, R+%0d and R+%0d",
+                   command_aw - core_reset_release, command_w - core_reset_release, control_ar - core_reset_release));
 
     // cleared and kept
     check_counters();
@@ -2614,9 +2833,27 @@ module tso_tb;
     axil_abort = 0;
     s_axil_bready <= 0;
     s_axil_rready <= 0;
+    first_awready = -1;
+    first_wready = -1;
+    first_arready = -1;
 
-    // the first access is offered before the readies rise
-    read_register(REG_CONTROL, value);
+    // A write and a read are offered from the edge that first samples the reset high, and each is taken
+    // at the first edge at which its ready is high. The readies are registers behind the two synchronizer
+    // stages, so they rise by the third axil_clk edge after that one.
+    fork
+      read_register(REG_CONTROL, value);
+      write_register(REG_CONN_SELECT, {14'd0, 2'd1, 7'd0, 9'(scratch)});
+    join
+    if (first_awready < 0 || first_wready < 0 || first_arready < 0 || first_awready > axil_reset_release + 6
+        || first_wready > axil_reset_release + 6 || first_arready > axil_reset_release + 6)
+      fail($sformatf("AXI4-Lite readies after the AXI4-Lite reset rose at A+%0d, A+%0d and A+%0d (aw, w, ar), expected by A+6",
+                     first_awready - axil_reset_release, first_wready - axil_reset_release, first_arready - axil_reset_release));
+    if (axil_last_aw != first_awready || axil_last_w != first_wready || axil_last_ar != first_arready)
+      fail($sformatf("first accesses after the AXI4-Lite reset taken at A+%0d, A+%0d and A+%0d, their readies rose at A+%0d, A+%0d and A+%0d",
+                     axil_last_aw - axil_reset_release, axil_last_w - axil_reset_release, axil_last_ar - axil_reset_release,
+                     first_awready - axil_reset_release, first_wready - axil_reset_release, first_arready - axil_reset_release));
+    note($sformatf("after the AXI4-Lite reset: aw, w and ar taken at A+%0d, A+%0d and A+%0d, A the first edge sampling s_axil_aresetn high",
+                   axil_last_aw - axil_reset_release, axil_last_w - axil_reset_release, axil_last_ar - axil_reset_release));
     check_register(REG_CONN_SELECT);
     check_register(REG_CONN_SEQ);
     check_register(REG_CONN_ID_SEED);
@@ -2823,12 +3060,108 @@ module tso_tb;
     wait_completed(second);
   endtask
 
-  // final checks of every run
-  task automatic finish_run();
+  // stimulus settings as every test starts with them
+  function automatic void stimulus_defaults();
+    for (int p = 0; p < PORTS; p++) begin
+      engine_ports[p] = 4'hF;
+      engine_paused[p] = 0;
+      feed_displaced[p] = 0;
+      feed_conns[p].delete();
+      length_list[p].delete();
+    end
+    window_limit = 48;
+    entry_limit = 24;
+    gap_percent = 0;
+    mac_ready_percent = 100;
+    cpl_ready_percent = 100;
+    cpl_hold = 0;
+    feed_ports = 4'hF;
+    feed_depth = 8;
+    feed_sends = 6;
+    feed_count_min = 1;
+    feed_count_max = 8;
+    feed_beats_min = 1;
+    feed_beats_max = 56;
+    feed_disorder_percent = 0;
+    feed_displacement = 1;
+    feed_seq_load_percent = 10;
+    feed_late_post_percent = 0;
+    tunnel_headers = 0;
+    latency_record = 0;
+    watch_idle = 0;
+  endfunction
+
+  function automatic longint test_cycles(string name);
+    case (name)
+      "workload": return 30000;
+      "ordering": return 40000;
+      "connections": return 30000;
+      "posts": return 30000;
+      "tunnel": return 30000;
+      "saturation": return 250000;
+      default: return 25000;
+    endcase
+  endfunction
+
+  // checks at the end of a test
+  task automatic test_end();
     drain();
     settle();
     check_counters();
     check_deferred_reads();
+    deferred_port.delete();
+    deferred_conn.delete();
+    deferred_value.delete();
+  endtask
+
+  // both resets between two tests of one run, so that each starts as after power-up
+  task automatic reset_both();
+    axil_wait_edge();
+    rst_n <= 0;
+    s_axil_aresetn <= 0;
+    core_quiet_at = -1;
+    core_ready_at = -1;
+    core_reset_first = cycle + 1;
+    core_reset_release = FOREVER;
+    axil_reset_first = cycle + 2;
+    axil_reset_release = FOREVER;
+    tick(6);
+    model.status_ongoing = 0;
+    model.power_up();
+    stimulus_defaults();
+    tick(14);
+    axil_wait_edge();
+    rst_n <= 1;
+    s_axil_aresetn <= 1;
+    core_reset_release = cycle + 1;
+    axil_reset_release = cycle + 2;
+    tick(16);
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "ordering": test_ordering();
+      "window": test_window();
+      "occupancy": test_occupancy();
+      "gaps": test_gaps();
+      "drops": test_drops();
+      "connections": test_connections();
+      "posts": test_posts();
+      "core_reset": test_core_reset();
+      "axil_reset": test_axil_reset();
+      "registers": test_registers();
+      "tunnel": test_tunnel();
+      "saturation": test_saturation();
+      "bridge": test_bridge();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // final checks of every run
+  task automatic finish_run();
+    test_end();
     finished = 1;
     if (errors == 0)
       $display("BENCH PASS");
@@ -2844,13 +3177,22 @@ module tso_tb;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = DEFAULT_PERIOD_NS;
-    case (test_name)
-      "workload": cycle_limit = 30000;
-      "ordering": cycle_limit = 40000;
-      "connections": cycle_limit = 30000;
-      "posts": cycle_limit = 30000;
-      default: cycle_limit = 25000;
-    endcase
+    if (!$value$plusargs("aclken_fault=%d", aclken_fault))
+      aclken_fault = 0;
+
+    // +test= takes one test or a comma-separated list, run in order with both resets between them
+    begin
+      int start;
+      start = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          test_list.push_back(test_name.substr(start, i - 1));
+          start = i + 1;
+        end
+    end
+    cycle_limit = 0;
+    foreach (test_list[i])
+      cycle_limit += test_cycles(test_list[i]) + 100;
     random_source = new(seed);
     model = new();
 
@@ -2887,45 +3229,26 @@ module tso_tb;
       engine_beat[p] = 0;
       engine_shown[p] = -1;
       engine_gap[p] = 0;
-      engine_ports[p] = 4'hF;
       engine_rotor[p] = p;
-      engine_paused[p] = 0;
       mac_beats[p] = 0;
       mac_hold[p] = 0;
-      feed_displaced[p] = 0;
       idle_reported[p] = 0;
       last_retired[p] = null;
     end
+    stimulus_defaults();
     cycle = 0;
     errors = 0;
     checking = 0;
     finished = 0;
     axil_edge_now = 0;
     axil_edge_before = 0;
+    aclken_started = 0;
     post_current = null;
-    window_limit = 48;
-    entry_limit = 24;
     engine_abort = 0;
     post_abort = 0;
-    gap_percent = 0;
-    mac_ready_percent = 100;
-    cpl_ready_percent = 100;
-    cpl_hold = 0;
     feeding = 0;
-    feed_ports = 4'hF;
-    feed_depth = 8;
-    feed_sends = 6;
-    feed_count_min = 1;
-    feed_count_max = 8;
-    feed_beats_min = 1;
-    feed_beats_max = 56;
-    feed_disorder_percent = 0;
-    feed_displacement = 1;
-    feed_seq_load_percent = 10;
-    feed_late_post_percent = 0;
     latency_max = 0;
-    watch_idle = 0;
-    latency_record = 0;
+    retired_count = 0;
     first_accept_cycle = -1;
     last_accept_cycle = -1;
     core_reset_first = -1;
@@ -2943,6 +3266,9 @@ module tso_tb;
     axil_last_aw = -1;
     axil_last_w = -1;
     axil_last_ar = -1;
+    first_awready = -1;
+    first_wready = -1;
+    first_arready = -1;
     axil_armed = 0;
     axil_outputs_before = '0;
     b_hold = 0;
@@ -2954,21 +3280,15 @@ module tso_tb;
     join_none
     $display("run %s, seed %0d, clock period %.6f ns", test_name, seed, period_ns);
     power_up();
-    case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "ordering": test_ordering();
-      "window": test_window();
-      "occupancy": test_occupancy();
-      "gaps": test_gaps();
-      "drops": test_drops();
-      "connections": test_connections();
-      "posts": test_posts();
-      "core_reset": test_core_reset();
-      "axil_reset": test_axil_reset();
-      "registers": test_registers();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (test_list[i]) begin
+      if (i > 0) begin
+        test_end();
+        reset_both();
+      end
+      if (test_list.size() > 1)
+        note($sformatf("test %s", test_list[i]));
+      run_test(test_list[i]);
+    end
     finish_run();
   end
 
