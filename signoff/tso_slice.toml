@@ -40,8 +40,8 @@ load_ff = 5.0
 [[timing.port]]
 name = ["mac_*"]
 modes = ["func"]
-input_pct = [0, 50]
-output_pct = [0, 50]
+input_pct = [0, 55]
+output_pct = [0, 55]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
