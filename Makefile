@@ -5,6 +5,7 @@ SHELL := /bin/bash
 include flow/flow.mk
 include flow/tso_top.mk
 include flow/handoff.mk
+include eco/eco.mk
 -include model/model.mk
 
 SIGNOFF_OUT ?= build/signoff
@@ -16,6 +17,7 @@ help:
 	@echo "make bench     the bench at both levels"
 	@echo "make model     the protocol models (outside CI)"
 	@echo "make signoff   both levels to GDS, the sign-off command and the own checks (outside CI)"
+	@echo "make eco       the 1.1 GHz revision of both levels from the routed base databases (outside CI)"
 	@echo "make handoff   the views of a revision for chip integration, from built results (REVISION=base)"
 
 lock:
@@ -73,6 +75,7 @@ xcheck-bad:
 # an earlier one fails, and build/signoff/summary.txt lists each with its result.
 SIGNOFF_STEPS = signoff-slice signoff-top slice-check-final top-check-final slice-check-bad \
 	slice-scan-sim slice-scan-sim-bad top-scan-sim top-scan-sim-bad xcheck xcheck-bad flat-timing flat-timing-bad \
+	flat-boundary flat-boundary-bad \
 	handoff handoff-bad
 FINAL_STAGES = SLICE_SCAN_STAGE=9_eco TOP_SCAN_STAGE=10_eco
 
