@@ -101,4 +101,22 @@ report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -
     -digits 3 > $reports/hold.rpt
 report_parasitic_annotation -report_unannotated > $reports/unannotated.rpt
 
+# slack at a list of endpoints, such as those of the top's boundary paths; a slice pin is timed through
+if {[info exists ::env(FLAT_ENDPOINTS)] && $::env(FLAT_ENDPOINTS) ne ""} {
+    set slacks [open $reports/endpoints.rpt w]
+    foreach name [split [string trim [read [open $::env(FLAT_ENDPOINTS)]]] "\n"] {
+        set pin [get_pins $name]
+        if {[string match "u_slice*/*" $name] && [llength [split $name /]] == 2} {
+            set path [find_timing_paths -through $pin -path_delay max]
+        } else {
+            set path [find_timing_paths -to $pin -path_delay max]
+        }
+        if {$path eq ""} {
+            error "no timed path to $name"
+        }
+        puts $slacks "$name [format %.1f [get_property $path slack]]"
+    }
+    close $slacks
+}
+
 file rename -force $reports/figures.rpt.part $reports/figures.rpt

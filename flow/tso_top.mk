@@ -296,6 +296,31 @@ $(FLAT_DIR)/%/figures.rpt: flat-netlists flow/flat_timing.tcl
 		FLAT_BLOCKS="$(subst %,$(flat_corner),$(flat_blocks))" \
 		$(call run_layout,flow/flat_timing.tcl,$(FLAT_DIR)/$*.log)
 
+# the top's worst paths into and out of the slices, timed on the slices' views by the sign-off command
+# and flat here, func mode at the slow corner
+FLAT_BOUNDARY = $(FLAT_DIR)/boundary
+FLAT_BOUNDARY_TSV ?= $(FLAT_TOP_SIGNOFF)/timing/func/SS/sta.tsv
+
+.PHONY: flat-boundary
+flat-boundary: flat-netlists
+	rm -rf $(FLAT_BOUNDARY)
+	mkdir -p $(FLAT_BOUNDARY)
+	python3 flow/boundary_compare.py --tsv $(FLAT_BOUNDARY_TSV) --list $(FLAT_BOUNDARY)/endpoints.txt
+	FLAT_TOP=tso_top FLAT_MODE=func FLAT_CORNER=SS FLAT_REPORTS=$(FLAT_BOUNDARY)/func_SS FLAT_SDC=$(FLAT_SDC_DIR)/func.sdc \
+		FLAT_LEFS="$(flat_lefs)" FLAT_LIBS="$(call flat_libs,SS)" FLAT_NETLISTS="$(flat_netlists)" \
+		FLAT_SPEF=$(subst %,SS,$(flat_spef)) FLAT_BLOCKS="$(subst %,SS,$(flat_blocks))" \
+		FLAT_ENDPOINTS=$(FLAT_BOUNDARY)/endpoints.txt $(call run_layout,flow/flat_timing.tcl,$(FLAT_BOUNDARY)/func_SS.log)
+	python3 flow/boundary_compare.py --tsv $(FLAT_BOUNDARY_TSV) --flat $(FLAT_BOUNDARY)/func_SS/endpoints.rpt \
+		-o $(FLAT_BOUNDARY)/summary.txt
+
+# the comparison must fail when the flat session leaves out one endpoint
+.PHONY: flat-boundary-bad
+flat-boundary-bad:
+	sed 1d $(FLAT_BOUNDARY)/func_SS/endpoints.rpt > $(FLAT_BOUNDARY)/endpoints_cut.rpt
+	! python3 flow/boundary_compare.py --tsv $(FLAT_BOUNDARY_TSV) --flat $(FLAT_BOUNDARY)/endpoints_cut.rpt \
+		-o $(FLAT_BOUNDARY)/summary_cut.txt
+	grep -q "^FAIL .* has no slack in the flat session" $(FLAT_BOUNDARY)/summary_cut.txt
+
 # Bad inputs on the slice alone, each of which must stop the flat timing for its own reason: a SPEF that is
 # not there, a SPEF that keeps only its first net, func.sdc with its period cut to 600 ps, and a figures report
 # with a line gone.
