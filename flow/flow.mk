@@ -177,6 +177,7 @@ SLICE_FILL_CELLS = $(foreach vt,$(SLICE_VT),FILLER_ASAP7_75t_$(patsubst %VT,%,$(
 
 $(SLICE_DIR)/%: export MIN_CLOCK_LAYER = $(SLICE_MIN_CLOCK_LAYER)
 $(SLICE_DIR)/%: export HOLD_MARGIN = $(SLICE_HOLD_MARGIN)
+$(SLICE_DIR)/%: export ECO_KEEP_DRIVERS = 0
 $(SLICE_DIR)/%: export FILL_CELLS = $(SLICE_FILL_CELLS)
 $(SLICE_DIR)/%: export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 

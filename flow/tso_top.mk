@@ -161,6 +161,8 @@ top-check-final: $(TOP_DIR)/final.def
 # clock tree, routing and GDS
 $(TOP_DIR)/%: export MIN_CLOCK_LAYER = M4
 $(TOP_DIR)/%: export HOLD_MARGIN = 10
+# buffers and inverters keep their size through hold repair on the routed database
+$(TOP_DIR)/%: export ECO_KEEP_DRIVERS = 1
 $(TOP_DIR)/%: export FILL_CELLS = $(SLICE_FILL_CELLS)
 $(TOP_DIR)/%: export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 

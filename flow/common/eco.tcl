@@ -25,8 +25,20 @@ foreach inst [$block getInsts] {
 # Only the paths that still fail are touched, and unchanged cells stay where they are.
 remove_fillers
 global_route -start_incremental
+
 repair_timing -setup -skip_pin_swap
+
+# Hold repair on the top's routed wires once resized a BUFx3 that drove 91 um of wire into a delay cell,
+# which then drove it at 336 ps of slew against the 320 ps limit. Where a level keeps its drivers, every
+# buffer and inverter keeps its size through this repair, and hold is mended by added cells alone.
+if {$::env(ECO_KEEP_DRIVERS)} {
+    set drivers [concat [get_cells -filter "ref_name =~ BUF*"] [get_cells -filter "ref_name =~ INV*"]]
+    set_dont_touch $drivers
+}
 repair_hold
+if {$::env(ECO_KEEP_DRIVERS)} {
+    unset_dont_touch $drivers
+}
 
 # Unchanged cells are locked while the new and resized ones are legalised, so that only those move.
 set locked {}
