@@ -20,7 +20,23 @@ tso_slice  4 (u_slice0 to u_slice3)   ingress, reorder tracker, payload buffer, 
                                       carry, checksum update and stamp, egress                                               4 fakeregfile_128x64
 =========  =========================  ===============================================================  ===================  ===========================
 
-That is about 124,000 placed cells and 50 macros. The tracker size TRACKER_ENTRIES (32 planned, 16 to 48 accepted) is the sizing parameter, in the package tso_pkg.
+That is about 124,000 placed cells and 50 macros. The tracker size TRACKER_ENTRIES (32 planned, 16 to 48 accepted) is the sizing parameter, in the package tso_pkg. It is set to 34.
+
+The routed levels place more cells than that estimate. In layouts S9 and T13 (``scripts/cell_breakdown.py`` on their final DEFs) they come from these sources:
+
+=====================  =============  =============
+Source                 tso_slice      tso_top own
+=====================  =============  =============
+synthesis, placed      25,738         31,461
+clock tree             401            652
+port buffers           488            2,563
+hold buffers           1,907          6,190
+other repair           6,192          8,071
+standard cells         34,726         48,937
+taps                   4,817          13,058
+=====================  =============  =============
+
+The whole design therefore places 187,841 standard cells besides 32,326 taps. The top's own synthesized netlist (32,117 cells) is twice the planned 16,000, because the engine skid buffers, the crossbar's per-slice registers and the descriptor valid bits alone are about 7,000 flip-flops. Repair at the top is mostly hold buffers on the engine inputs, whose minimum input delay of 0 meets registers behind clock gates, and buffers on the long nets between the west region and the slices.
 
 Data path
 ---------
