@@ -33,7 +33,7 @@ Outline and pins
 =================================  ============================  ================================
 Figure                             tso_top                       tso_slice
 =================================  ============================  ================================
-outline                            574.236 x 441.72 um (T12)     432.972 x 89.91 um (S8)
+outline                            574.236 x 441.72 um (T13)     432.972 x 89.91 um (S9)
 die area                           253,652 um2                   38,928.5 um2
 highest routing layer              M7                            M6
 supply pins                        M7 straps                     M6 straps
@@ -58,11 +58,11 @@ The slice has 676 pins on its west edge on M4 and M6 and its 291 ``mac_`` pins o
 Keep-out
 --------
 
-The keep-out is the south-west corner of the top, a fifth of the die width by a quarter of its height, rounded up to the site and row grid: 114.858 x 110.430 um in T12. The top holds to these rules in it:
+The keep-out is the south-west corner of the top, a fifth of the die width by a quarter of its height, rounded up to the site and row grid: 114.858 x 110.430 um in T13. The top holds to these rules in it:
 
 - It places no cells there, and its rows, taps and rails stop at the keep-out's east edge, the row on its north edge included.
 - It routes no wire or strap on M1 to M5 there.
-- It may route signal wires on M6 and M7 over the keep-out, as the wires into u_slice0 do, and its M6 and M7 supply straps cross it (T12).
+- It may route signal wires on M6 and M7 over the keep-out, as the wires into u_slice0 do, and its M6 and M7 supply straps cross it (T13).
 
 ``make top-check-final`` checks the first two rules on the final DEF (no cell and no net below M6 in the region). The top's hand-off LEF covers the whole die on every layer that the top uses, but the box of the keep-out is cut out of M1 to M5 and of the implant layers. Anything placed there must stay below M6, and the top provides no rails in it.
 
@@ -82,7 +82,7 @@ scan_clk   port ``clk``, modes shift and capture   10 ns                        
 
 The clock gate passes ``clk`` in the cycles after those in which ``s_axil_aclken`` was high. axil_clk is defined by its edges on the gate's output as the gate shapes it, with ``create_generated_clock -edges {1 2 5}`` from ``clk``. It rises with a core edge, stays high for half a core period and stays low for one and a half, so it is not a 50% clock. Paths between core_clk and axil_clk are synchronous and are timed over one core period. This holds only while ``s_axil_aclken`` is never high in two cycles in a row, so the chip must drive it high in every other core cycle.
 
-In every mode the constraints use 30 ps of setup and 10 ps of hold uncertainty and 5% OCV on cells and nets, and 10% on the memories. Setup is closed at the slow corner (SS, 0.63 V, 100 C) and hold at the slow and fast corners. The top's clock tree drives 9,412 clock pins (T12). It also balances the slices' clock pins with the insertion delay that their views give.
+In every mode the constraints use 30 ps of setup and 10 ps of hold uncertainty and 5% OCV on cells and nets, and 10% on the memories. Setup is closed at the slow corner (SS, 0.63 V, 100 C) and hold at the slow and fast corners. The top's clock tree drives 9,412 register clock pins (T13), and each descriptor table has a clock buffer of its own. It also balances the slices' clock pins with the insertion delay that their views give.
 
 Port budgets
 ------------
@@ -132,7 +132,7 @@ A core reset loses every segment and post in progress, so the transmit scheduler
 Scan and test
 -------------
 
-The block has 138 scan chains, and ``scan_in`` and ``scan_out`` have one bit per chain. Chains 0 to 25 are the top's own, and u_sliceN holds chains 26 + 28N to 53 + 28N. Every chain stays inside its level and holds at most 400 flip-flops. The longest chain has 362 flip-flops in the top and 351 in a slice (T12 and S8). The scan flip-flops are SDFH cells with an inverted output, so a chain passes its data complemented when it holds an odd number of inverting stages.
+The block has 138 scan chains, and ``scan_in`` and ``scan_out`` have one bit per chain. Chains 0 to 25 are the top's own, and u_sliceN holds chains 26 + 28N to 53 + 28N. Every chain stays inside its level and holds at most 400 flip-flops. The longest chain has 362 flip-flops in the top and 351 in a slice (T13 and S9). The scan flip-flops are SDFH cells with an inverted output, so a chain passes its data complemented when it holds an odd number of inverting stages.
 
 =========  =======  ==========  ==========  ==================================================
 Mode       scan_en  test_mode   clk         Use
@@ -144,7 +144,7 @@ capture    0        1           scan_clk    capture the functional data in every
 
 ``test_mode`` opens every clock gate, axil_clk's included, so every flip-flop is clocked by scan_clk in both test modes. ``scan_en`` and ``test_mode`` are not registered and drive buffer trees, and they must be held at 0 in functional operation. Every register outside the two reset synchronizers has a synchronous reset, because the ASAP7 scan flip-flops have no asynchronous one.
 
-The shift was simulated through all 138 chains of the final netlists, with the four slice netlists inside the top (``make top-scan-sim`` on T12 and S8). Sign-off timing passed in the shift and capture modes at both levels (S8 and T12).
+The shift was simulated through all 138 chains of the final netlists, with the four slice netlists inside the top (``make top-scan-sim`` on T13 and S9). Sign-off timing passed in the shift and capture modes at both levels (S9 and T13).
 
 Supplies and power
 ------------------
@@ -156,9 +156,9 @@ The static drop limit is 3% per rail (18.9 mV at 0.63 V) from the top's M7 pins 
 =======================================  ========================  ==========================
 Figure                                   Value                     Run
 =======================================  ========================  ==========================
-static IR drop, slice                    0.88%, limit 2%           S8 sign-off
-static IR drop, top own, VDD / VSS       0.47% / 0.46%, limit 1%   IR check alone on T12
-power, sustained workload, tso_slice     95.1 mW                   S8 sign-off
+static IR drop, slice                    0.91%, limit 2%           S9 sign-off
+static IR drop, top own, VDD / VSS       0.50% / 0.42%, limit 1%   T13 sign-off
+power, sustained workload, tso_slice     94.8 mW                   S9 sign-off
 power, sustained workload, tso_top       429.1 mW in all           T12 sign-off
 =======================================  ========================  ==========================
 
@@ -175,16 +175,16 @@ fakeram7_2048x39       1.5 mW           2           tso_top
 Revisions
 ---------
 
-The base revision is closed at 941.176 ps. Both levels are built from the RTL to GDS by ``make signoff``, the slice first, because the top reads the slice's LEF and Liberty views from its routed database. The hand-off views of the base revision come from layouts S8 (commit dad1d41) and T12 (commit eaee616, on the views of S8) and their sign-off runs.
+The base revision is closed at 941.176 ps. Both levels are built from the RTL to GDS by ``make signoff``, the slice first, because the top reads the slice's LEF and Liberty views from its routed database. The hand-off views of the base revision come from layouts S9 and T13 of the clean ``make signoff`` run of commit 78ceea0, or from T14 (commit 762a0af) once its whole sign-off run exists.
 
-The ECO revision raises core_clk to 909.091 ps, with axil_clk at twice the core period and the RTL unchanged (frozen at commit b558331). It is built by timing ECO rounds on the routed databases of both levels, with the constraints at the new period (``CORE_PERIOD_PS=909.091``). SLVT cells may then take up to 35% of each level's standard cells. The ECO revision is being built, and no figure of it on the routed levels is recorded yet. Its first paths to mend are the top's 1.2 ps into u_slice0's ``mac_tready`` (T12 sign-off) and the 2.1 ps of flat timing from u_slice0's ``cfg_rdata[8]`` to the top's state bridge (T12 flat timing). Its hand-off views are collected with ``make handoff`` as shown above, once its layouts and sign-off runs exist.
+The ECO revision raises core_clk to 909.091 ps, with axil_clk at twice the core period and the RTL unchanged (frozen at commit b558331). ``make eco`` builds it by timing ECO rounds on the routed databases of both levels, the slice first and the top on the views of the slice's revision, with the constraints at the new period (``CORE_PERIOD_PS=909.091``). SLVT cells may then take up to 35% of each level's standard cells, and all rounds together may change at most 5% of a level's instances. On S9 and T14 the slice took one round (SE2: 273 SLVT swaps and 3 hold buffers, 0.70% of its instances) and the top two (TE3 and TE4: 117 SLVT swaps, 8 resizes and 2 hold buffers by the change count, 0.20%). The sign-off command's slack groups give setup +19.2 ps in the slice and +13.4 ps in the top at func SS, and hold +12.8 and +10.7 ps at func FF. Its hand-off views are collected with ``make handoff`` as shown above, once its whole sign-off runs exist.
 
 Open items
 ----------
 
-These items are open in ``signoff/pending``:
+These items are open in ``signoff/pending`` or in the run records:
 
-- The top's clock tree has 25 of its 9,412 clock pins over the 60 ps slew limit at the typical corner, worst 80.4 ps at ``u_send_table.set_send[7]`` (T12). The slow and fast corners pass. The tree has not yet been repaired, so the top is not signed off.
-- The ECO revision at 909.091 ps has no result on the routed levels yet. Placed estimates from run S5 gave -10.5 ps in the slice.
-- The slice has 38,940 routed standard cells and 4,817 taps (S8) against the plan's 27,000. Repair added 8,807 buffers and 2,911 inverters to the 26,768 cells of synthesis.
-- The top has 70,264 routed standard cells of its own and 13,058 taps (T12) against the plan's 16,000. Most of the growth is buffers on nets into or over the slices and hold buffers.
+- The top's whole sign-off run on T13 failed the slew limit on two pins (327.9 ps against 320 ps at the slow corner). T14 mends it, and the slack and electrical groups pass on T14, but its whole run is still to come.
+- The ECO revision has had only the sign-off command's slack, electrical and frozen groups (SE2, TE4). Its whole runs, DRC, LVS, power, IR drop and audits are still to come.
+- The design places 187,841 standard cells and 32,326 taps (S9, T13) against the requirements' estimate of about 124,000.
+- The slices' timing views time the paths into a slice 26 to 40 ps more favourably than flat timing (T13), though those paths keep 117 ps or more of setup slack flat.

@@ -258,3 +258,87 @@ Every run that reached a saved stage and decided something is listed here, newes
      - 8,866
      - 68.3%
      - :doc:`top_supply_grid`
+   * - SE1
+     - tso_slice
+     - ECO revision at 909.091 ps, one round on S8
+     - routed; sign-off timing and frozen groups passed
+     - +24.4
+     - 0
+     - +9.6
+     - none
+     - not run
+     - not recorded
+     - not recorded
+     - :doc:`eco_1100mhz`
+   * - TE1, TE2
+     - tso_top
+     - ECO revision at 909.091 ps, two rounds on T12 with the views of SE1
+     - routed; sign-off timing and frozen groups passed
+     - +11.9
+     - 0
+     - +10.0
+     - none
+     - not run
+     - not recorded
+     - not recorded
+     - :doc:`eco_1100mhz`
+   * - S9
+     - tso_slice
+     - 78ceea0, MAC pins at 55%, fewer repair buffers
+     - GDS, whole sign-off in the clean make signoff run: PASS
+     - +43.7
+     - 0
+     - +12.8
+     - none
+     - 0
+     - 6,166
+     - 52.6%
+     - :doc:`closure_by_class`
+   * - T13
+     - tso_top
+     - 78ceea0, slice views of S9, clock buffers for the tables, register guides, fewer repair buffers
+     - GDS, whole sign-off in the clean make signoff run: stopped by the memory limit after 22 of its 29 checks; electrical failed (slew 327.9 ps on 2 pins), the other 21 passed
+     - +3.8
+     - 0
+     - +11.4
+     - none
+     - 0
+     - not recorded
+     - 68%
+     - :doc:`closure_by_class`
+   * - T14
+     - tso_top
+     - 762a0af, T13 with its buffers held through the ECO stage's hold repair
+     - GDS; sign-off slack and electrical groups passed
+     - +3.8
+     - 0
+     - +11.4
+     - none
+     - not run
+     - not recorded
+     - not recorded
+     - :doc:`closure_by_class`
+   * - SE2
+     - tso_slice
+     - ECO revision at 909.091 ps, one round on S9
+     - routed; sign-off slack, electrical and frozen groups passed
+     - +19.2
+     - 0
+     - +12.8
+     - none
+     - not run
+     - not recorded
+     - not recorded
+     - :doc:`eco_1100mhz`
+   * - TE3, TE4
+     - tso_top
+     - ECO revision at 909.091 ps, two rounds on T14 with the views of SE2
+     - routed; sign-off slack, electrical and frozen groups passed
+     - +13.4
+     - 0
+     - +10.7
+     - none
+     - not run
+     - not recorded
+     - not recorded
+     - :doc:`eco_1100mhz`
