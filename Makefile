@@ -70,30 +70,42 @@ xcheck-bad:
 	! $(call simulate,$(XCHECK_DIR)/files_bad.f,tso_xcheck_tb,1,$(XCHECK_DIR)/xcheck_bad.log)
 	grep "^xcheck failed" $(XCHECK_DIR)/xcheck_bad.log
 
-# sign-off: both levels from the RTL to GDS, the command at each level (the slice first, since the top's
-# run reads the slice's), then the project's own checks on the final layouts. Every step runs even when
-# an earlier one fails, and build/signoff/summary.txt lists each with its result.
+# sign-off: both levels of both revisions from the RTL to GDS, the command on each of the four
+# configurations and the project's own checks on the final layouts. After the base revision is built, two
+# lanes run side by side: the base's sign-off and checks, and the ECO revision's rounds, sign-off and checks.
+# In each lane the slice comes first, since the top's run reads the slice's. Every step runs even when an
+# earlier one fails, and build/signoff/summary.txt lists each with its result.
 SIGNOFF_STEPS = signoff-slice signoff-top slice-check-final top-check-final slice-check-bad \
 	slice-scan-sim slice-scan-sim-bad top-scan-sim top-scan-sim-bad xcheck xcheck-bad flat-timing flat-timing-bad \
 	flat-boundary flat-boundary-bad \
 	handoff handoff-bad
 FINAL_STAGES = SLICE_SCAN_STAGE=9_eco TOP_SCAN_STAGE=10_eco
+ECO_SIGNOFF_STEPS = eco signoff-slice-eco signoff-top-eco slice-scan-sim-eco top-scan-sim-eco flat-timing-eco handoff-eco
+# cores for each sign-off run while the two lanes share the machine
+SIGNOFF_LANE_JOBS ?= 7
+
+signoff_lane = for step in $(1); do \
+		if $(MAKE) $$step $(2) SIGNOFF_JOBS=$(SIGNOFF_LANE_JOBS) > build/signoff/$$step.log 2>&1; then result=PASS; else result=FAIL; fi; \
+		echo "$$result $$step" | tee -a build/signoff/summary_$(3).txt; \
+	done
 
 .PHONY: signoff signoff-slice signoff-top
 signoff:
-	$(MAKE) top-gds
+	$(MAKE) top-gds $(call scan_cell_models,$(ECO_VT))
 	mkdir -p build/signoff
-	rm -f build/signoff/summary.txt
-	for step in $(SIGNOFF_STEPS); do \
-		if $(MAKE) $$step $(FINAL_STAGES) > build/signoff/$$step.log 2>&1; then result=PASS; else result=FAIL; fi; \
-		echo "$$result $$step" | tee -a build/signoff/summary.txt; \
-	done
+	rm -f build/signoff/summary.txt build/signoff/summary_base.txt build/signoff/summary_eco.txt
+	( $(call signoff_lane,$(SIGNOFF_STEPS),$(FINAL_STAGES),base) ) & \
+	( $(call signoff_lane,$(ECO_SIGNOFF_STEPS),,eco) ) & \
+	wait
+	cat build/signoff/summary_base.txt build/signoff/summary_eco.txt > build/signoff/summary.txt
+	test $$(wc -l < build/signoff/summary.txt) -eq $(words $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS))
 	! grep -q "^FAIL" build/signoff/summary.txt
 
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv; the release adds --release
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= $(THREADS)
 signoff-slice: $(SLICE_DIR)/final.gds
-	signoff run signoff/tso_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/tso_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top: $(TOP_DIR)/final.gds
-	signoff run signoff/tso_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/tso_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

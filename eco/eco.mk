@@ -187,7 +187,26 @@ $(ECO_DESIGNS):
 # sign-off of the revision, the slice first, since the top's run reads the slice's views
 .PHONY: signoff-slice-eco signoff-top-eco
 signoff-slice-eco: slice-eco-rev $(ECO_DESIGNS)
-	signoff run signoff/tso_slice_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/tso_slice_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top-eco: top-eco-rev $(ECO_DESIGNS)
-	signoff run signoff/tso_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/tso_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# the base's own checks on the revision: the scan shift simulations of the last rounds' netlists, flat timing
+# on what the revision's sign-off runs wrote, at the revision's period, and its hand-off. The RTL is the
+# base's, so the four-state simulation of the RTL (xcheck) serves both revisions.
+ECO_OWN_CHECKS = SLICE_VT="$(ECO_VT)" TOP_VT="$(ECO_VT)" SLICE_SCAN_STAGE=eco/$(basename $(notdir $(SLICE_ECO_LAST)))
+.PHONY: slice-scan-sim-eco top-scan-sim-eco flat-timing-eco handoff-eco
+slice-scan-sim-eco:
+	$(MAKE) slice-scan-sim $(ECO_OWN_CHECKS)
+
+top-scan-sim-eco:
+	$(MAKE) top-scan-sim $(ECO_OWN_CHECKS) TOP_SCAN_STAGE=eco/$(basename $(notdir $(TOP_ECO_LAST)))
+
+flat-timing-eco:
+	$(MAKE) flat-timing $(ECO_OWN_CHECKS) CORE_PERIOD_PS=$(ECO_PERIOD_PS) FLAT_DIR=build/flat_timing/eco \
+		FLAT_SLICE_SIGNOFF=build/signoff/tso_slice_eco FLAT_TOP_SIGNOFF=build/signoff/tso_top_eco
+
+handoff-eco:
+	$(MAKE) handoff $(ECO_OWN_CHECKS) REVISION=eco HANDOFF_PERIOD=$(ECO_PERIOD_PS) HANDOFF_SLICE_DIR=$(SLICE_ECO_DIR) \
+		HANDOFF_TOP_DIR=$(TOP_ECO_DIR) HANDOFF_SLICE_SIGNOFF=build/signoff/tso_slice_eco HANDOFF_TOP_SIGNOFF=build/signoff/tso_top_eco
