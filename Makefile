@@ -81,11 +81,15 @@ SIGNOFF_STEPS = signoff-slice signoff-top slice-check-final top-check-final slic
 	handoff handoff-bad
 FINAL_STAGES = SLICE_SCAN_STAGE=9_eco TOP_SCAN_STAGE=10_eco
 ECO_SIGNOFF_STEPS = eco signoff-slice-eco signoff-top-eco slice-scan-sim-eco top-scan-sim-eco flat-timing-eco handoff-eco
-# cores for each sign-off run while the two lanes share the machine
-SIGNOFF_LANE_JOBS ?= 7
+# The sign-off command's runs and the flat timing sessions each need up to half of the machine's 48 GB: the
+# base top's run beside the ECO top's went past 43.5 GB within half an hour. Those steps therefore take one
+# lock in turn, and the lighter steps of the other lane run beside them.
+SIGNOFF_HEAVY_STEPS = signoff-slice signoff-top signoff-slice-eco signoff-top-eco flat-timing flat-timing-eco flat-boundary
+SIGNOFF_LOCK = build/signoff/heavy.lock
 
 signoff_lane = for step in $(1); do \
-		if $(MAKE) $$step $(2) SIGNOFF_JOBS=$(SIGNOFF_LANE_JOBS) > build/signoff/$$step.log 2>&1; then result=PASS; else result=FAIL; fi; \
+		case " $(SIGNOFF_HEAVY_STEPS) " in *" $$step "*) lock="flock $(SIGNOFF_LOCK)";; *) lock=;; esac; \
+		if $$lock $(MAKE) $$step $(2) > build/signoff/$$step.log 2>&1; then result=PASS; else result=FAIL; fi; \
 		echo "$$result $$step" | tee -a build/signoff/summary_$(3).txt; \
 	done
 
