@@ -157,12 +157,12 @@ The static drop limit is 3% per rail (18.9 mV at 0.63 V) from the top's M7 pins 
 Figure                                   Value                     Run
 =======================================  ========================  ==========================
 static IR drop, slice                    0.91%, limit 2%           S9 sign-off
-static IR drop, top own, VDD / VSS       0.50% / 0.42%, limit 1%   T13 sign-off
+static IR drop, top own, VDD / VSS       0.50% / 0.42%, limit 1%   T14 sign-off
 power, sustained workload, tso_slice     94.8 mW                   S9 sign-off
-power, sustained workload, tso_top       429.1 mW in all           T12 sign-off
+power, sustained workload, tso_top       423.1 mW in all           T14 sign-off
 =======================================  ========================  ==========================
 
-The top's total is its own 48.9 mW and the four slices at 95.05 mW each. The drop analysis assumes this power for each memory:
+The top's total is its own 44.0 mW and the four slices at 94.78 mW each, the figure of the slice's own run. The drop analysis assumes this power for each memory:
 
 =====================  ===============  ==========  ===========
 Macro                  Power each       Count       Level
@@ -175,16 +175,16 @@ fakeram7_2048x39       1.5 mW           2           tso_top
 Revisions
 ---------
 
-The base revision is closed at 941.176 ps. Both levels are built from the RTL to GDS by ``make signoff``, the slice first, because the top reads the slice's LEF and Liberty views from its routed database. The hand-off views of the base revision come from layouts S9 and T13 of the clean ``make signoff`` run of commit 78ceea0, or from T14 (commit 762a0af) once its whole sign-off run exists.
+The base revision is closed at 941.176 ps. Both levels are built from the RTL to GDS by ``make signoff``, the slice first, because the top reads the slice's LEF and Liberty views from its routed database. The hand-off views of the base revision come from layouts S9 and T14, rebuilt at commit b5a1d4d, and from their whole sign-off runs (``runs/whole_signoff.rst``).
 
-The ECO revision raises core_clk to 909.091 ps, with axil_clk at twice the core period and the RTL unchanged (frozen at commit b558331). ``make eco`` builds it by timing ECO rounds on the routed databases of both levels, the slice first and the top on the views of the slice's revision, with the constraints at the new period (``CORE_PERIOD_PS=909.091``). SLVT cells may then take up to 35% of each level's standard cells, and all rounds together may change at most 5% of a level's instances. On S9 and T14 the slice took one round (SE2: 273 SLVT swaps and 3 hold buffers, 0.70% of its instances) and the top two (TE3 and TE4: 117 SLVT swaps, 8 resizes and 2 hold buffers by the change count, 0.20%). The sign-off command's slack groups give setup +19.2 ps in the slice and +13.4 ps in the top at func SS, and hold +12.8 and +10.7 ps at func FF. Its hand-off views are collected with ``make handoff`` as shown above, once its whole sign-off runs exist.
+The ECO revision raises core_clk to 909.091 ps, with axil_clk at twice the core period and the RTL unchanged (frozen at commit b558331). ``make eco`` builds it by timing ECO rounds on the routed databases of both levels, the slice first and the top on the views of the slice's revision, with the constraints at the new period (``CORE_PERIOD_PS=909.091``). SLVT cells may then take up to 35% of each level's standard cells, and all rounds together may change at most 5% of a level's instances. On S9 and T14 the slice took one round (SE2: 273 SLVT swaps and 3 hold buffers, 0.70% of its instances) and the top two (TE3 and TE4: 117 SLVT swaps, 8 resizes and 2 hold buffers by the change count, 0.20%). The sign-off command gives setup +19.2 ps in the slice and +13.4 ps in the top at func SS, and hold +12.8 and +10.7 ps at func FF, and flat timing of both levels gives +18.2 ps and +10.7 ps. The slice's revision passed its whole sign-off run (SE2); the top's passed the 23 groups that its run took, without clocks and the constraint audits (TE4, ``runs/whole_signoff.rst``). Power at 909.091 ps is 97.2 mW a slice and 434.2 mW in all, and the top's static drop 0.52% on VDD. Its hand-off views are collected with ``make handoff-eco`` from those runs.
 
 Open items
 ----------
 
 These items are open in ``signoff/pending`` or in the run records:
 
-- The top's whole sign-off run on T13 failed the slew limit on two pins (327.9 ps against 320 ps at the slow corner). T14 mends it, and the slack and electrical groups pass on T14, but its whole run is still to come.
-- The ECO revision has had only the sign-off command's slack, electrical and frozen groups (SE2, TE4). Its whole runs, DRC, LVS, power, IR drop and audits are still to come.
-- The design places 187,841 standard cells and 32,326 taps (S9, T13) against the requirements' estimate of about 124,000.
-- The slices' timing views time the paths into a slice 26 to 40 ps more favourably than flat timing (T13), though those paths keep 117 ps or more of setup slack flat.
+- The top has no SIGNOFF PASS yet. Its whole run on T14 passed 28 of 29 checks and failed only on a pending row for the clock slew that the slew, now 30.8 ps against 60 ps, no longer needs; the row is removed, and the next whole run gives the verdict.
+- The ECO revision's top (TE4) has not had a whole run: its clocks check and constraint audits at 909.091 ps have not run.
+- The design places 187,950 standard cells and 32,326 taps (S9, T14) against the requirements' estimate of about 124,000.
+- The slices' timing views time the paths into a slice 26 to 40 ps more favourably than flat timing (T13 and T14), though those paths keep 117 ps or more of setup slack flat.

@@ -309,36 +309,36 @@ Every run that reached a saved stage and decided something is listed here, newes
    * - T14
      - tso_top
      - 762a0af, T13 with its buffers held through the ECO stage's hold repair
-     - GDS; sign-off slack and electrical groups passed
+     - GDS; whole sign-off at commit b5a1d4d: 28 of 29 checks passed, clocks failed only on its stale pending row (clock slew 30.8 ps at TT)
      - +3.8
      - 0
      - +11.4
      - none
-     - not run
-     - not recorded
-     - not recorded
-     - :doc:`closure_by_class`
+     - 0
+     - 6,982
+     - 67.5%
+     - :doc:`whole_signoff`
    * - SE2
      - tso_slice
      - ECO revision at 909.091 ps, one round on S9
-     - routed; sign-off slack, electrical and frozen groups passed
+     - GDS; whole sign-off at commit b5a1d4d: PASS
      - +19.2
      - 0
      - +12.8
      - none
-     - not run
-     - not recorded
-     - not recorded
-     - :doc:`eco_1100mhz`
+     - 0
+     - 6,166
+     - 52.6%
+     - :doc:`whole_signoff`
    * - TE3, TE4
      - tso_top
      - ECO revision at 909.091 ps, two rounds on T14 with the views of SE2
-     - routed; sign-off slack, electrical and frozen groups passed
+     - GDS; sign-off at commit b5a1d4d with 23 groups: all passed; coverage, mutants, gatesim, clocks and the constraint audits not run
      - +13.4
      - 0
      - +10.7
      - none
-     - not run
-     - not recorded
-     - not recorded
-     - :doc:`eco_1100mhz`
+     - 0
+     - 6,982
+     - 67.5%
+     - :doc:`whole_signoff`

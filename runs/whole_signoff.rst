@@ -1,0 +1,104 @@
+Whole sign-off runs of both revisions
+=====================================
+
+This record holds the whole runs of the sign-off command on the final layouts of both revisions: S9 and T14 at 941.176 ps, SE2 and TE4 at 909.091 ps, and the project's own checks on them. All were built from committed files in an empty build folder.
+
+Runs in an earlier build folder (commit 0a29736)
+------------------------------------------------
+
+A clone of commit 0a29736 was built in a new, empty build folder with ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``. Its layouts S9, T14, SE2 and TE4 had the same final DEF (equal MD5 sums) as the build folder in which the earlier runs had been made. In that folder:
+
+- ``signoff run signoff/tso_slice.toml --release`` on S9 gave SIGNOFF PASS, 29 checks passed, with the record check comparing 16 of 16 figures against the record of commit 78ceea0.
+- The whole run of tso_slice (``--record``) gave SIGNOFF PASS, 28 checks passed.
+- The whole run of tso_slice_eco on SE2 gave SIGNOFF PASS, 29 checks passed: bench 281.6 Gb/s a slice at 909.091 ps, latency 7 cycles, power 97.198 mW, setup +19.2 ps, hold +12.8 ps, die 38,929 um2. Its figures are the rows of tso_slice_eco in ``runs/signoff.csv``.
+- The whole run of tso_top on T14 had passed 21 checks (lock to macros, electrical 19 of 19 and slack 54 of 54 among them) when the build machine was shut down, before its clock, constraint-audit, routing, levels and goals checks had ended. The run of tso_top_eco had been stopped before it by a memory watchdog, because it ran beside the base top's run and the two went past 43.5 GB within half an hour.
+
+That folder and its reports were lost with the machine; what stands here is what was copied out of it.
+
+Memory
+------
+
+Memory was logged every 30 seconds (``free``) during the runs in this record. The figures are the highest used memory while the run went alone or with light jobs beside it.
+
+===================================  =========================  ================
+Run                                  Peak used memory           Wall time
+===================================  =========================  ================
+tso_slice whole run, -j 8            24.3 GB                    20 min
+tso_top whole run, -j 8              27.7 GB                    2 h 29 min
+tso_slice_eco whole run, -j 8        20.4 GB                    26 min
+===================================  =========================  ================
+
+In the top's run the last 85 minutes are a single constraint-audit process of the timing tool (one thread, about 2.6 GB) per mode, and the run's other work waits for it. The project's light checks (floorplan checks, scan shift simulations of both revisions, four-state simulation and their bad inputs) ran beside it in under two minutes.
+
+The first attempt of this record's ``make signoff`` was stopped: its tso_slice run was killed by the kernel for lack of memory twice, both times while a CI run (``.ci/run``, 13.5 GB resident at its peak) went beside it, and the first time the ECO rounds as well. The lock in ``make signoff`` keeps the four sign-off runs apart, but nothing keeps other jobs on the machine away from them. The remaining steps were then run as their make targets one after another, in the order that ``make signoff`` gives them, with nothing else heavy beside them.
+
+Runs in the empty build folder (commit b5a1d4d)
+-----------------------------------------------
+
+The layouts of both levels and the ECO rounds were built from commit b5a1d4d in an empty build folder in seven minutes. The whole runs gave:
+
+================  =======  ==========================================================================
+Configuration     Layout   Verdict
+================  =======  ==========================================================================
+tso_slice         S9       SIGNOFF PASS, 28 checks passed
+tso_top           T14      SIGNOFF FAIL, 28 of 29 checks passed; clocks failed on its pending item only
+tso_slice_eco     SE2      SIGNOFF PASS, 29 checks passed
+tso_top_eco       TE4      SIGNOFF PARTIAL, 23 groups run and passed (``--only``, see below)
+================  =======  ==========================================================================
+
+The record of tso_slice equals the one of commit 78ceea0 in all 14 figures, so the rebuild reproduced S9. The one failure of tso_top is ``fail pending/*: nothing fails under the pending row tso_top:clocks: remove the row``: all 18 clock items passed, with the clock slew at the typical corner at 30.8 ps against 60 ps (worst ``u_state_bridge.cfg_write[1]``), where T12 had failed at 80.4 ps. The row is removed in the commit after this run, and the verdict of tso_top waits for its next whole run.
+
+Figures of the whole runs, worst over each mode's paths, setup at the slow (SS), typical (TT) and fast (FF) corner and hold at each:
+
+==============  ===================================  ===================================
+Mode and level  Setup SS / TT / FF (ps)              Hold SS / TT / FF (ps)
+==============  ===================================  ===================================
+S9 func         +43.7 / +150.1 / +207.7              +37.4 / +21.0 / +12.8
+S9 shift        +4,120.2 / +4,226.6 / +4,284.2        +37.4 / +21.0 / +12.8
+S9 capture      +4,120.2 / +4,226.6 / +4,284.2        +37.4 / +21.0 / +12.8
+T14 func        +3.8 / +144.4 / +208.9               +30.8 / +24.3 / +11.4
+T14 shift       +4,559.8 / +4,673.8 / +4,738.3        +31.7 / +24.3 / +11.4
+T14 capture     +4,559.8 / +4,673.8 / +4,738.3        +31.7 / +24.3 / +11.4
+SE2 func        +19.2 / +135.8 / +193.2               +33.5 / +20.2 / +12.8
+SE2 shift       +4,119.6 / +4,226.7 / +4,284.2        +33.5 / +20.2 / +12.8
+SE2 capture     +4,119.6 / +4,226.7 / +4,284.2        +33.5 / +20.2 / +12.8
+==============  ===================================  ===================================
+
+====================================  ================  ================  ================
+Figure                                S9                T14               SE2
+====================================  ================  ================  ================
+clock slew at TT (limit 60 ps)        28.9 ps           30.8 ps           28.9 ps  
+clock skew                            44.3 ps           67.2 ps           44.3 ps  
+max slew at SS (limit 320 ps)         296.8 ps          264.9 ps          296.8 ps   
+router violations, DRC violations     0, 0              0, 0              0, 0
+utilization                           52.6%             67.5%             52.6%    
+die                                   433.0 x 89.9 um   574.2 x 441.7 um  433.0 x 89.9 um
+power, sustained workload             94.8 mW           423.1 mW in all   97.2 mW   
+static IR drop (VDD)                  0.91%             0.50%             0.94%  
+placed standard cells                 34,726            49,046            34,729   
+synthesized cells                     26,681            32,346            26,681
+bench throughput a slice              272.0 Gb/s        272.0 Gb/s        281.6 Gb/s
+====================================  ================  ================  ================
+
+SE2 is timed at 909.091 ps, and its bench ran every test at that period: the sustained workload and the tunnel test (398 segments with an outer header, each checked as a receiver checks it) each gave 281.60 Gb/s a slice. The top's power counts each slice at the 94.78 mW of its own run, and its own share is 44.0 mW. Global routing reported no gcell edge short of free tracks at either level.
+
+The project's own checks passed on these layouts: the floorplan checks of both levels (channels 9.93 um, 138 scan chains of at most 362 flops in the top), the scan shift simulations of both revisions (28 chains in the slice, longest 351; 138 in the top, longest 362), the four-state simulation, flat timing of T14 with four copies of S9 (setup +4.0 ps at func SS, hold +11.4 ps at func FF), the boundary comparison (40 paths, flat minus hierarchical -15.8 ps on average, -40.4 ps at the least, +2.8 ps at the most) and the hand-off of the base revision, each with its bad input failing as it must.
+
+The run of tso_top_eco ran 23 groups with ``--only`` (lock, design, bench, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, electrical, levels, goals) in 63 minutes, so that it ended within the session; all passed. It left out coverage, mutants and gatesim, whose RTL and synthesized netlist are the base's, and clocks, sdc, constrained and exceptions, which wait for the constraint audits. Its figures at 909.091 ps:
+
+- setup SS / TT / FF: func +13.4 / +128.4 / +191.9 ps (``s_axil_aclken`` to the enable of the AXI4-Lite clock gate), shift and capture +4,558.8 / +4,673.9 / +4,738.3 ps
+- hold SS / TT / FF: +26.5 / +16.7 / +10.7 ps in every mode
+- max slew 264.9 ps at SS, router and DRC violations 0, utilization 67.5%
+- power 434.2 mW in all, static IR drop 0.52% on VDD and 0.44% on VSS
+- 49,048 placed standard cells; the ECO changed 127 of 62,110 instances (0.20%), 125 of 49,048 cells are SLVT (0.3%); the slice's round changed 276 of 39,555 (0.70%), 273 SLVT
+- bench at 909.091 ps: 281.6 Gb/s a slice, latency 7 cycles
+
+On the outputs of the SE2 and TE4 runs, flat timing at 909.091 ps gave setup +18.2 ps at func SS and hold +10.7 ps at func FF, and the hand-off of the ECO revision was written (``make flat-timing-eco handoff-eco``).
+
+Not run
+-------
+
+- The whole run of tso_top_eco, and with it its clocks check and constraint audits at 909.091 ps.
+- A whole run of tso_top after the removal of its pending clock row, which gives that level's verdict.
+- ``make signoff`` to its end as one command, the ``--release`` runs of the four configurations and the tag of release 1.0.
+- The memory of a flat timing session was not measured; each took under a minute.
