@@ -32,7 +32,7 @@ CI_OUT ?= build/ci
 
 .PHONY: ci-function ci-slice ci-top
 
-ci: ci-function ci-slice ci-top
+ci: ci-function ci-slice ci-top bridge-test bridge-test-bad
 
 ci-function:
 	signoff run signoff/tso_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_function
@@ -70,21 +70,43 @@ xcheck-bad:
 	! $(call simulate,$(XCHECK_DIR)/files_bad.f,tso_xcheck_tb,1,$(XCHECK_DIR)/xcheck_bad.log)
 	grep "^xcheck failed" $(XCHECK_DIR)/xcheck_bad.log
 
+# directed test of the state bridge alone, with slices that hold cfg_ready low during its offer; the bad
+# input is a copy of the bridge that takes the access without waiting for cfg_ready, which must fail
+BRIDGE_DIR = build/bridge_test
+BRIDGE_FILES = rtl/tso_pkg.sv rtl/tso_state_bridge.sv tb/tso_state_bridge_tb.sv
+
+.PHONY: bridge-test bridge-test-bad
+bridge-test:
+	mkdir -p $(BRIDGE_DIR)
+	printf '%s\n' $(BRIDGE_FILES) > $(BRIDGE_DIR)/files.f
+	$(call simulate,$(BRIDGE_DIR)/files.f,tso_state_bridge_tb,1,$(BRIDGE_DIR)/bridge.log) || (tail -20 $(BRIDGE_DIR)/bridge.log; false)
+	grep "^state bridge test passed" $(BRIDGE_DIR)/bridge.log
+
+bridge-test-bad:
+	mkdir -p $(BRIDGE_DIR)/bad
+	sed 's/if (cfg_ready\[port\]) begin/if (1'"'"'b1) begin/' rtl/tso_state_bridge.sv > $(BRIDGE_DIR)/bad/tso_state_bridge.sv
+	! cmp -s rtl/tso_state_bridge.sv $(BRIDGE_DIR)/bad/tso_state_bridge.sv
+	printf '%s\n' $(subst rtl/tso_state_bridge.sv,$(BRIDGE_DIR)/bad/tso_state_bridge.sv,$(BRIDGE_FILES)) > $(BRIDGE_DIR)/files_bad.f
+	! $(call simulate,$(BRIDGE_DIR)/files_bad.f,tso_state_bridge_tb,1,$(BRIDGE_DIR)/bridge_bad.log)
+	grep "^state bridge test failed" $(BRIDGE_DIR)/bridge_bad.log
+
 # sign-off: both levels of both revisions from the RTL to GDS, the command on each of the four
 # configurations and the project's own checks on the final layouts. After the base revision is built, two
 # lanes run side by side: the base's sign-off and checks, and the ECO revision's rounds, sign-off and checks.
 # In each lane the slice comes first, since the top's run reads the slice's. Every step runs even when an
 # earlier one fails, and build/signoff/summary.txt lists each with its result.
 SIGNOFF_STEPS = signoff-slice signoff-top slice-check-final top-check-final slice-check-bad \
-	slice-scan-sim slice-scan-sim-bad top-scan-sim top-scan-sim-bad xcheck xcheck-bad flat-timing flat-timing-bad \
+	slice-scan-sim slice-scan-sim-bad top-scan-sim top-scan-sim-bad xcheck xcheck-bad bridge-test bridge-test-bad flat-timing flat-timing-bad \
 	flat-boundary flat-boundary-bad \
 	handoff handoff-bad
 FINAL_STAGES = SLICE_SCAN_STAGE=9_eco TOP_SCAN_STAGE=10_eco
 ECO_SIGNOFF_STEPS = eco signoff-slice-eco signoff-top-eco slice-scan-sim-eco top-scan-sim-eco flat-timing-eco handoff-eco
-# The sign-off command's runs and the flat timing sessions each need up to half of the machine's 48 GB: the
-# base top's run beside the ECO top's went past 43.5 GB within half an hour. Those steps therefore take one
-# lock in turn, and the lighter steps of the other lane run beside them.
-SIGNOFF_HEAVY_STEPS = signoff-slice signoff-top signoff-slice-eco signoff-top-eco flat-timing flat-timing-eco flat-boundary
+# Each sign-off command run needs up to 30 GB of the machine's 48 GB (the ECO top's run, 30.3 GB six minutes
+# in, from a 10 s log of free memory), and the base top's run beside the ECO top's went past 43.5 GB within
+# half an hour. Those runs therefore take one lock in turn, and the lighter steps of the other lane run beside
+# them. A flat timing session is light: func mode at the slow corner of the whole top took 10 s and at most
+# 1.3 GB resident.
+SIGNOFF_HEAVY_STEPS = signoff-slice signoff-top signoff-slice-eco signoff-top-eco
 SIGNOFF_LOCK = build/signoff/heavy.lock
 
 signoff_lane = for step in $(1); do \
