@@ -21,10 +21,11 @@ $(SLICE_ECO_DIR)/%: export SC_LEFS = $(call asap7_lefs,$(ECO_VT))
 $(SLICE_ECO_DIR)/%: export LEF_FILES = $(SLICE_ECO_LEFS)
 $(SLICE_ECO_DIR)/%: export ECO_LEFS = $(call asap7_lefs,SLVT)
 $(SLICE_ECO_DIR)/%: export FILL_CELLS = $(ECO_FILL_CELLS)
+$(SLICE_ECO_DIR)/%: export DECAP_CELLS = $(FILL_DECAP_CELLS)
 $(SLICE_ECO_DIR)/%: export ECO_SETUP_MARGIN := $(ECO_SETUP_MARGIN)
 
 $(SLICE_ECO_DIR)/1_round.odb: export ECO_SPEF = $(SLICE_DIR)/9_eco.spef
-$(SLICE_ECO_DIR)/1_round.odb: $(SLICE_DIR)/9_eco.odb eco/tso_slice_1.tcl eco/tso_slice_ports.sdc eco/swap.tcl eco/round_open.tcl eco/round_close.tcl
+$(SLICE_ECO_DIR)/1_round.odb: $(SLICE_DIR)/9_eco.odb eco/tso_slice_1.tcl eco/tso_slice_ports.sdc eco/swap.tcl eco/round_open.tcl eco/round_close.tcl flow/common/fill.tcl
 	mkdir -p $(dir $@)
 	$(call slice_stage,$<,$@,eco/tso_slice_1.tcl)
 
@@ -107,10 +108,11 @@ $(TOP_ECO_DIR)/%: export SC_LEFS = $(call asap7_lefs,$(ECO_VT))
 $(TOP_ECO_DIR)/%: export LEF_FILES = $(TOP_ECO_LEFS)
 $(TOP_ECO_DIR)/%: export ECO_LEFS = $(call asap7_lefs,SLVT)
 $(TOP_ECO_DIR)/%: export FILL_CELLS = $(ECO_FILL_CELLS)
+$(TOP_ECO_DIR)/%: export DECAP_CELLS = $(FILL_DECAP_CELLS)
 $(TOP_ECO_DIR)/%: export ECO_SETUP_MARGIN := $(ECO_SETUP_MARGIN)
 
 $(TOP_ECO_DIR)/1_round.odb: export ECO_SPEF = $(TOP_DIR)/10_eco.spef
-$(TOP_ECO_DIR)/1_round.odb: $(TOP_DIR)/10_eco.odb eco/tso_top_1.tcl eco/swap.tcl eco/round_open.tcl eco/round_close.tcl $(TOP_ECO_VIEWS)
+$(TOP_ECO_DIR)/1_round.odb: $(TOP_DIR)/10_eco.odb eco/tso_top_1.tcl eco/swap.tcl eco/round_open.tcl eco/round_close.tcl flow/common/fill.tcl $(TOP_ECO_VIEWS)
 	mkdir -p $(dir $@)
 	$(call top_stage,$<,$@,eco/tso_top_1.tcl)
 
@@ -122,7 +124,7 @@ $(TOP_ECO_DIR)/1_round_openrcx.spef: $(TOP_ECO_DIR)/1_round.odb $(TOP_SCRIPTS)/e
 
 $(TOP_ECO_DIR)/2_round.odb: export ECO_SPEF = $(TOP_ECO_DIR)/1_round_openrcx.spef
 $(TOP_ECO_DIR)/2_round.odb: $(TOP_ECO_DIR)/1_round.odb $(TOP_ECO_DIR)/1_round_openrcx.spef eco/tso_top_2.tcl eco/swap.tcl \
-		eco/round_open.tcl eco/round_close.tcl $(TOP_ECO_VIEWS)
+		eco/round_open.tcl eco/round_close.tcl flow/common/fill.tcl $(TOP_ECO_VIEWS)
 	$(call top_stage,$<,$@,eco/tso_top_2.tcl)
 
 $(TOP_ECO_DIR)/final.def: $(TOP_ECO_LAST)

@@ -63,7 +63,8 @@ set stage [file rootname [file tail $::env(STAGE_OUT)]]
 file mkdir $reports
 detailed_route -output_drc $reports/${stage}_drc.rpt \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
-filler_placement $::env(FILL_CELLS)
+source [file join [file dirname [info script]] .. flow common fill.tcl]
+place_fill $::env(FILL_CELLS) $::env(DECAP_CELLS)
 global_connect
 check_placement
 

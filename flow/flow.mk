@@ -174,11 +174,14 @@ SLICE_MIN_CLOCK_LAYER = M4
 # Hold is repaired to 10 ps, to leave room for the few ps that hold loses when the slice is timed flat in the top.
 SLICE_HOLD_MARGIN = 10
 SLICE_FILL_CELLS = $(foreach vt,$(SLICE_VT),FILLER_ASAP7_75t_$(patsubst %VT,%,$(vt)) FILLERxp5_ASAP7_75t_$(patsubst %VT,%,$(vt)))
+# decap cells as fill in the gaps (flow/common/fill.tcl), which keeps the databases small
+FILL_DECAP_CELLS = $(foreach size,10 6 4 2 1,DECAPx$(size)_ASAP7_75t_R)
 
 $(SLICE_DIR)/%: export MIN_CLOCK_LAYER = $(SLICE_MIN_CLOCK_LAYER)
 $(SLICE_DIR)/%: export HOLD_MARGIN = $(SLICE_HOLD_MARGIN)
 $(SLICE_DIR)/%: export ECO_KEEP_DRIVERS = 0
 $(SLICE_DIR)/%: export FILL_CELLS = $(SLICE_FILL_CELLS)
+$(SLICE_DIR)/%: export DECAP_CELLS = $(FILL_DECAP_CELLS)
 $(SLICE_DIR)/%: export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 
 $(SLICE_DIR)/6_cts.odb: $(SLICE_DIR)/5_3_place.odb $(SLICE_SCRIPTS)/cts.tcl
@@ -190,11 +193,11 @@ $(SLICE_DIR)/7_1_route_global.odb: $(SLICE_DIR)/6_cts.odb $(FLOW_SCRIPTS)/route_
 $(SLICE_DIR)/7_2_route.odb: $(SLICE_DIR)/7_1_route_global.odb $(FLOW_SCRIPTS)/route_detail.tcl
 	$(call slice_stage,$<,$@,$(FLOW_SCRIPTS)/route_detail.tcl)
 
-$(SLICE_DIR)/8_final.odb: $(SLICE_DIR)/7_2_route.odb $(FLOW_SCRIPTS)/finish.tcl
+$(SLICE_DIR)/8_final.odb: $(SLICE_DIR)/7_2_route.odb $(FLOW_SCRIPTS)/finish.tcl $(FLOW_SCRIPTS)/fill.tcl
 	$(call slice_stage,$<,$@,$(FLOW_SCRIPTS)/finish.tcl)
 
 # timing repair on the routed database, the last stage
-$(SLICE_DIR)/9_eco.odb: $(SLICE_DIR)/8_final.odb $(FLOW_SCRIPTS)/eco.tcl
+$(SLICE_DIR)/9_eco.odb: $(SLICE_DIR)/8_final.odb $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/fill.tcl
 	$(call slice_stage,$<,$@,$(FLOW_SCRIPTS)/eco.tcl)
 
 .PHONY: slice-cts slice-route slice-final slice-eco slice-gds

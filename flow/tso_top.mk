@@ -164,6 +164,7 @@ $(TOP_DIR)/%: export HOLD_MARGIN = 10
 # buffers and inverters keep their size through hold repair on the routed database
 $(TOP_DIR)/%: export ECO_KEEP_DRIVERS = 1
 $(TOP_DIR)/%: export FILL_CELLS = $(SLICE_FILL_CELLS)
+$(TOP_DIR)/%: export DECAP_CELLS = $(FILL_DECAP_CELLS)
 $(TOP_DIR)/%: export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 
 $(TOP_DIR)/7_cts.odb: $(TOP_DIR)/6_3_place.odb $(TOP_SCRIPTS)/cts.tcl
@@ -175,11 +176,11 @@ $(TOP_DIR)/8_1_route_global.odb: $(TOP_DIR)/7_cts.odb $(FLOW_SCRIPTS)/route_glob
 $(TOP_DIR)/8_2_route.odb: $(TOP_DIR)/8_1_route_global.odb $(FLOW_SCRIPTS)/route_detail.tcl
 	$(call top_stage,$<,$@,$(FLOW_SCRIPTS)/route_detail.tcl)
 
-$(TOP_DIR)/9_final.odb: $(TOP_DIR)/8_2_route.odb $(FLOW_SCRIPTS)/finish.tcl
+$(TOP_DIR)/9_final.odb: $(TOP_DIR)/8_2_route.odb $(FLOW_SCRIPTS)/finish.tcl $(FLOW_SCRIPTS)/fill.tcl
 	$(call top_stage,$<,$@,$(FLOW_SCRIPTS)/finish.tcl)
 
 # timing repair on the routed database, the last stage
-$(TOP_DIR)/10_eco.odb: $(TOP_DIR)/9_final.odb $(FLOW_SCRIPTS)/eco.tcl
+$(TOP_DIR)/10_eco.odb: $(TOP_DIR)/9_final.odb $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/fill.tcl
 	$(call top_stage,$<,$@,$(FLOW_SCRIPTS)/eco.tcl)
 
 .PHONY: top-cts top-route top-final top-eco top-gds

@@ -81,7 +81,8 @@ set reports [file join [file dirname $::env(STAGE_OUT)] reports]
 file mkdir $reports
 detailed_route -output_drc $reports/eco_drc.rpt \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
-filler_placement $::env(FILL_CELLS)
+source [file join [file dirname [info script]] fill.tcl]
+place_fill $::env(FILL_CELLS) $::env(DECAP_CELLS)
 global_connect
 check_placement
 

@@ -7,8 +7,9 @@ file mkdir $reports
 # The ASAP7 technology LEF states no antenna rules, so nothing can be found here.
 check_antennas -report_file $reports/antenna.rpt
 
-# Filler cells only: decap cells placed after routing can break spacing to the wires.
-filler_placement $::env(FILL_CELLS)
+# fill: decap cells in the gaps, two sites of filler next to each logic cell (fill.tcl)
+source [file join [file dirname [info script]] fill.tcl]
+place_fill $::env(FILL_CELLS) $::env(DECAP_CELLS)
 global_connect
 check_placement
 check_power_grid -net VDD
