@@ -144,7 +144,7 @@ capture    0        1           scan_clk    capture the functional data in every
 
 ``test_mode`` opens every clock gate, axil_clk's included, so every flip-flop is clocked by scan_clk in both test modes. ``scan_en`` and ``test_mode`` are not registered and drive buffer trees, and they must be held at 0 in functional operation. Every register outside the two reset synchronizers has a synchronous reset, because the ASAP7 scan flip-flops have no asynchronous one.
 
-The shift was simulated through all 138 chains of the final netlists, with the four slice netlists inside the top (``make top-scan-sim`` on T13 and S9). Sign-off timing passed in the shift and capture modes at both levels (S9 and T13).
+The shift was simulated through all 138 chains of the final netlists, with the four slice netlists inside the top (``make top-scan-sim`` on T13 and S9, and again on T16 and S10). Sign-off timing passed in the shift and capture modes at both levels (S9 and T13).
 
 Supplies and power
 ------------------
@@ -156,13 +156,13 @@ The static drop limit is 3% per rail (18.9 mV at 0.63 V) from the top's M7 pins 
 =======================================  ========================  ==========================
 Figure                                   Value                     Run
 =======================================  ========================  ==========================
-static IR drop, slice                    0.91%, limit 2%           S9 sign-off
-static IR drop, top own, VDD / VSS       0.50% / 0.42%, limit 1%   T14 sign-off
-power, sustained workload, tso_slice     94.8 mW                   S9 sign-off
-power, sustained workload, tso_top       423.1 mW in all           T14 sign-off
+static IR drop, slice                    0.91%, limit 2%           S10 sign-off
+static IR drop, top own, worse rail      0.54%, limit 1%           T16 sign-off
+power, sustained workload, tso_slice     94.8 mW                   S10 sign-off
+power, sustained workload, tso_top       423.2 mW in all           T16 sign-off
 =======================================  ========================  ==========================
 
-The top's total is its own 44.0 mW and the four slices at 94.78 mW each, the figure of the slice's own run. The drop analysis assumes this power for each memory:
+The top's total is its own 44.1 mW and the four slices at 94.78 mW each, the figure of the slice's own run. The drop analysis assumes this power for each memory:
 
 =====================  ===============  ==========  ===========
 Macro                  Power each       Count       Level
@@ -175,16 +175,16 @@ fakeram7_2048x39       1.5 mW           2           tso_top
 Revisions
 ---------
 
-The base revision is closed at 941.176 ps. Both levels are built from the RTL to GDS by ``make signoff``, the slice first, because the top reads the slice's LEF and Liberty views from its routed database. The hand-off views of the base revision come from layouts S9 and T14, rebuilt at commit b5a1d4d, and from their whole sign-off runs (``runs/whole_signoff.rst``).
+The base revision is closed at 941.176 ps. Both levels are built from the RTL to GDS by ``make signoff``, the slice first, because the top reads the slice's LEF and Liberty views from its routed database. Both levels are filled with decap cells between two-site fillers. The hand-off views of the base revision come from layouts S10 and T16 and from their whole sign-off runs (``runs/whole_signoff.rst``).
 
-The ECO revision raises core_clk to 909.091 ps, with axil_clk at twice the core period and the RTL unchanged (frozen at commit b558331). ``make eco`` builds it by timing ECO rounds on the routed databases of both levels, the slice first and the top on the views of the slice's revision, with the constraints at the new period (``CORE_PERIOD_PS=909.091``). SLVT cells may then take up to 35% of each level's standard cells, and all rounds together may change at most 5% of a level's instances. On S9 and T14 the slice took one round (SE2: 273 SLVT swaps and 3 hold buffers, 0.70% of its instances) and the top two (TE3 and TE4: 117 SLVT swaps, 8 resizes and 2 hold buffers by the change count, 0.20%). The sign-off command gives setup +19.2 ps in the slice and +13.4 ps in the top at func SS, and hold +12.8 and +10.7 ps at func FF, and flat timing of both levels gives +18.2 ps and +10.7 ps. The slice's revision passed its whole sign-off run (SE2); the top's passed the 23 groups that its run took, without clocks and the constraint audits (TE4, ``runs/whole_signoff.rst``). Power at 909.091 ps is 97.2 mW a slice and 434.2 mW in all, and the top's static drop 0.52% on VDD. Its hand-off views are collected with ``make handoff-eco`` from those runs.
+The ECO revision raises core_clk to 909.091 ps, with axil_clk at twice the core period and the RTL unchanged (frozen at commit b558331). ``make eco`` builds it by timing ECO rounds on the routed databases of both levels, the slice first and the top on the views of the slice's revision, with the constraints at the new period (``CORE_PERIOD_PS=909.091``). SLVT cells may then take up to 35% of each level's standard cells, and all rounds together may change at most 5% of a level's instances. On S10 and T16 the slice took one round (SE3: 273 SLVT swaps and 3 hold buffers, 0.70% of its instances) and the top two (TE5: 264 SLVT swaps, 0.41%). The slice's revision passed its whole sign-off run (SE3: setup +19.1 ps at func SS, hold +12.8 ps at func FF, 97.2 mW). TE5 has no whole run yet. Its predecessor TE4, built the same way on T14 with filler-only fill, passed its whole run (setup +13.4 ps, hold +10.7 ps, 434.2 mW in all, static drop 0.52% on VDD), and flat timing of SE2 with TE4 gave +18.2 ps and +10.7 ps. Hand-off views of the ECO revision are collected with ``make handoff-eco`` from the runs of SE3 and TE5, and wait for TE5's.
 
 Open items
 ----------
 
 These items are open in ``signoff/pending`` or in the run records:
 
-- The top has no SIGNOFF PASS yet. Its whole run on T14 passed 28 of 29 checks and failed only on a pending row for the clock slew that the slew, now 30.8 ps against 60 ps, no longer needs; the row is removed, and the next whole run gives the verdict.
-- The ECO revision's top (TE4) has not had a whole run: its clocks check and constraint audits at 909.091 ps have not run.
-- The design places 187,950 standard cells and 32,326 taps (S9, T14) against the requirements' estimate of about 124,000.
+- tso_top is signed off on T16; tso_slice on S10, and tso_slice_eco on SE3.
+- The ECO revision's top TE5 has not had a whole run (its run was stopped by the kernel for lack of memory after 15 checks had passed).
+- The design places 190,639 standard cells and 32,326 taps (S10, T16) against the requirements' estimate of about 124,000.
 - The slices' timing views time the paths into a slice 26 to 40 ps more favourably than flat timing (T13 and T14), though those paths keep 117 ps or more of setup slack flat.

@@ -333,12 +333,72 @@ Every run that reached a saved stage and decided something is listed here, newes
    * - TE3, TE4
      - tso_top
      - ECO revision at 909.091 ps, two rounds on T14 with the views of SE2
-     - GDS; sign-off at commit b5a1d4d with 23 groups: all passed; coverage, mutants, gatesim, clocks and the constraint audits not run
+     - GDS; sign-off at commit b5a1d4d with 23 groups: all passed; whole run at commit 2e9dbdb: PASS, 30 checks
      - +13.4
      - 0
      - +10.7
      - none
      - 0
      - 6,982
+     - 67.5%
+     - :doc:`whole_signoff`
+   * - S10
+     - tso_slice
+     - as S9, fill by decap cells; the ECO stage repairs on wires over decaps
+     - GDS; whole sign-off: PASS, 29 checks, record within 2% of S9's
+     - +43.0
+     - 0
+     - +12.8
+     - none
+     - 0
+     - 6,166
+     - 52.6%
+     - :doc:`whole_signoff`
+   * - SE3
+     - tso_slice
+     - ECO revision at 909.091 ps, one round on S10
+     - GDS; whole sign-off: PASS, 30 checks
+     - +19.1
+     - 0
+     - +12.8
+     - none
+     - 0
+     - 6,166
+     - 52.6%
+     - :doc:`whole_signoff`
+   * - T15
+     - tso_top
+     - as T14 on the views of S10, fill by decap cells; placed anew
+     - GDS; sign-off stopped after 20 checks: electrical failed, two added hold cells at 459 and 426 ps of slew
+     - not recorded
+     - not recorded
+     - not recorded
+     - none
+     - not run
+     - not recorded
+     - not recorded
+     - :doc:`whole_signoff`
+   * - T16
+     - tso_top
+     - T15 with the ECO stage moving weak added cells beside their loads
+     - GDS; whole sign-off: PASS, 29 checks (``--record``)
+     - +29.8
+     - 0
+     - +10.0
+     - none
+     - 0
+     - 7,112
+     - 67.6%
+     - :doc:`whole_signoff`
+   * - TE5
+     - tso_top
+     - ECO revision at 909.091 ps on T16 with the views of SE3: 264 SLVT swaps
+     - GDS; sign-off stopped by the kernel for lack of memory after 15 checks passed
+     - not recorded
+     - not recorded
+     - not recorded
+     - none
+     - not run
+     - 7,112
      - 67.5%
      - :doc:`whole_signoff`

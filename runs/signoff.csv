@@ -29,19 +29,19 @@ tso_slice_eco,timed_endpoints,69849
 tso_slice_eco,wire_length_um,566614
 tso_top,bench_slice_gbps,272
 tso_top,bench_slice_latency_cycles,7
-tso_top,cell_area_um2,6981.69
+tso_top,cell_area_um2,7112.4
 tso_top,core_area_um2,251462
 tso_top,die_area_um2,253652
 tso_top,excepted_endpoints,288
 tso_top,exceptions,8
-tso_top,hold_slack_ns,0.011413
+tso_top,hold_slack_ns,0.010026
 tso_top,max_delays_ns,10.9412
 tso_top,period_ns,0.941176
-tso_top,power_mw,423.054
-tso_top,setup_slack_ns,0.00382
-tso_top,synth_cells,32346
+tso_top,power_mw,423.217
+tso_top,setup_slack_ns,0.029806
+tso_top,synth_cells,32942
 tso_top,timed_endpoints,68451
-tso_top,wire_length_um,839571
+tso_top,wire_length_um,834380
 tso_top_eco,bench_slice_gbps,281.6
 tso_top_eco,bench_slice_latency_cycles,7
 tso_top_eco,cell_area_um2,6982.08

@@ -1,7 +1,7 @@
 Whole sign-off runs of both revisions
 =====================================
 
-This record holds the whole runs of the sign-off command on the final layouts of both revisions: S9 and T14 at 941.176 ps, SE2 and TE4 at 909.091 ps, and the project's own checks on them. All were built from committed files in an empty build folder.
+This record holds the whole runs of the sign-off command on the final layouts of both revisions: S9 and T14 at 941.176 ps, SE2 and TE4 at 909.091 ps, then, once the fill had become decap cells, S10 and T16 at 941.176 ps and SE3 and TE5 at 909.091 ps, and the project's own checks on them. All were built from committed files in empty build folders.
 
 Runs in an earlier build folder (commit 0a29736)
 ------------------------------------------------
@@ -95,10 +95,33 @@ The run of tso_top_eco ran 23 groups with ``--only`` (lock, design, bench, size,
 
 On the outputs of the SE2 and TE4 runs, flat timing at 909.091 ps gave setup +18.2 ps at func SS and hold +10.7 ps at func FF, and the hand-off of the ECO revision was written (``make flat-timing-eco handoff-eco``).
 
+The whole run of tso_top_eco on TE4
+-----------------------------------
+
+The whole run of tso_top_eco on TE4 (commit 2e9dbdb, ``--record``, eight cores) gave SIGNOFF PASS with 30 checks passed in 2 h 46 min, the clock check and the three constraint audits included. Its figures equal those of the partial run above (setup +13.4 ps at func SS, hold +10.7 ps at func FF, 434.2 mW, IR drop 0.52%), and its rows were the first of tso_top_eco in ``runs/signoff.csv`` (commit 16b3775). The three constraint audits went one after another, about 30 minutes each, as in T14's run, and the top's database was 699 MB. The log of free memory, every 10 seconds, read 30.3 GB used six minutes into the run, and about 16.7 GB through the audits.
+
+Fill by decap cells
+-------------------
+
+The fill stage laid the gaps of the top with fillers of one and two sites: 2,195,693 fill cells, against 62,110 other instances, took the top's final database from 146 MB after routing to 699 MB, and the slice's to 234 MB. ``flow/common/fill.tcl`` now lays each run of fillers again as decap cells, widest first, between two sites of filler at each end, so that no decap's first metal stands beside a logic cell's pin pad. On the top this gives 204,006 decaps and 88,391 fillers, and the databases drop to 262 MB (top) and 127 MB (slice).
+
+OpenROAD's extraction counts the decaps' first metal, so the wires over them gain a little capacitance (6.235 to 6.261 fF on the slice's net ``*1``), and the ECO stage of each level, which repairs on those wires, came out differently: the slice differs from S9 in 342 instances (five cells fewer), its views changed, and the top was placed anew on them. These are layouts S10, T15 and T16, and SE3 and TE5 for the ECO revision. The layouts of both levels and the ECO rounds took 11 minutes to build on eight cores.
+
+- S10 (tso_slice, whole run, no ``--record``): SIGNOFF PASS, 29 checks passed, the record check comparing against S9's record within 2%, in 19 minutes beside TE4's constraint audits. Setup SS / TT / FF +43.0 / +150.5 / +207.6 ps in func, hold +37.4 / +21.0 / +12.8 ps in every mode, power 94.78 mW, IR drop 0.91%, 34,721 placed standard cells.
+- SE3 (tso_slice_eco, whole run): SIGNOFF PASS, 30 checks passed, in 28 minutes beside TE4's audits. Setup SS / TT / FF +19.1 / +136.3 / +193.7 ps in func, hold +33.5 / +20.2 / +12.8 ps, 281.6 Gb/s a slice at 909.091 ps, 97.20 mW, IR drop 0.94%.
+- T15 (tso_top): its first run went beside TE4's constraint audits and was stopped by the kernel for lack of memory after five minutes (47.7 GB used); the run was marked to be the one stopped, and TE4's went on. Run again alone, it failed the electrical check on max slew: two delay cells that hold repair in the ECO stage had put beside their drivers drove 22 um of wire into ``u_state_bridge.cfg_wdata[253]`` and ``[254]`` at 459 and 426 ps against 320 ps. The strongest hold cell still gave 387 ps there. In the same run the three constraint audits went side by side; it had passed 20 checks and was still running drc, mutants and the audits when it was stopped, 37 minutes in, once the cause was known.
+- The ECO stage now moves an added cell that misses its slew limit on the extracted wires beside the pins that it drives and routes it again (``flow/common/eco.tcl``). On the slice it moved none, and S10 and SE3 came out with the same final DEF and GDS (equal MD5 sums), so their runs stand for the new commit; on the top it moved the two cells, and no pin missed its slew limit in the stage's own timing (setup +19.3 ps, hold +10.4 ps). This is T16.
+- T16 (tso_top, whole run, ``--record``): SIGNOFF PASS, 29 checks passed, in 51 minutes alone on eight cores; the three constraint audits went side by side in 21 minutes, and DRC was the last check to end. Setup SS / TT / FF +29.8 / +188.9 / +245.3 ps in func (``g_port[1].u_admission.room`` to ``g_engine[1].u_input.main_beat[165]``), +4,594.3 / +4,718.0 / +4,774.8 ps in shift and capture; hold +37.2 / +22.8 / +10.0 ps in every mode. Max slew 283.6 ps at SS, clock slew at TT 37.1 ps, clock skew 81.6 ps, no router or DRC violations, utilization 67.6%, power 423.2 mW in all (own 44.1 mW), static IR drop 0.54%, 51,755 placed standard cells and 13,058 taps, synthesis 32,942 cells (the slice's new slow view changed the top's synthesis from 32,346). Its figures replace T14's rows in ``runs/signoff.csv``. On its outputs and S10's, flat timing of the top with four copies of the slice gave setup +29.4 ps at func SS and hold +10.0 ps at func FF; the boundary comparison of 40 paths gave flat minus hierarchical -15.7 ps on average, -40.0 ps at the least and +4.1 ps at the most; the hand-off of the base revision was written; each with its bad input failing as it must.
+
+The first run on T16 was stopped by the kernel for lack of memory 37 minutes in, when a CI run went beside it, and the run of tso_top_eco on TE5, which started after it, was stopped the same way 16 minutes in, beside a second CI run and the project's scan shift simulations, after 15 checks had passed (lock, size, structure, design, frozen, placement, equiv, parasitics, electrical, slack, corners, crossings, grid, lvs, rtl). The 10 s log of free memory read 41.2 and 42.3 GB used at the two samples around the first stop. T16 was then run again alone.
+
+The project's own checks on S10, T16, SE3 and TE5 passed, each with its bad input failing as it must: the floorplan checks of both levels (top: 51,755 standard cells, 13,058 taps, channels 9.93 um, 138 scan chains of at most 362 flops; slice: utilization 52.6%), the change count and floorplan checks of both ECO levels (slice 276 of 39,550 instances, 0.70%, 273 SLVT cells, 0.8%; top 264 of 64,819, 0.41%, 264 SLVT cells, 0.5%), the scan shift simulations of both levels, the four-state simulation and the state bridge's directed test.
+
+
+
 Not run
 -------
 
-- The whole run of tso_top_eco, and with it its clocks check and constraint audits at 909.091 ps.
-- A whole run of tso_top after the removal of its pending clock row, which gives that level's verdict.
+- A whole run of tso_top_eco on TE5, the ECO revision's top with decap fill.
 - ``make signoff`` to its end as one command, the ``--release`` runs of the four configurations and the tag of release 1.0.
-- The memory of a flat timing session was not measured; each took under a minute.
+- Flat timing, the boundary comparison and the hand-off on the outputs of SE3 and TE5.
