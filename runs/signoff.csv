@@ -44,16 +44,16 @@ tso_top,timed_endpoints,68451
 tso_top,wire_length_um,834380
 tso_top_eco,bench_slice_gbps,281.6
 tso_top_eco,bench_slice_latency_cycles,7
-tso_top_eco,cell_area_um2,6982.08
+tso_top_eco,cell_area_um2,7112.4
 tso_top_eco,core_area_um2,251462
 tso_top_eco,die_area_um2,253652
 tso_top_eco,excepted_endpoints,288
 tso_top_eco,exceptions,8
-tso_top_eco,hold_slack_ns,0.010721
+tso_top_eco,hold_slack_ns,0.010026
 tso_top_eco,max_delays_ns,10.9091
 tso_top_eco,period_ns,0.909091
-tso_top_eco,power_mw,434.168
-tso_top_eco,setup_slack_ns,0.013433
-tso_top_eco,synth_cells,32346
+tso_top_eco,power_mw,434.346
+tso_top_eco,setup_slack_ns,0.022179
+tso_top_eco,synth_cells,32942
 tso_top_eco,timed_endpoints,68451
-tso_top_eco,wire_length_um,839586
+tso_top_eco,wire_length_um,834380
