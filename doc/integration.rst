@@ -175,16 +175,15 @@ fakeram7_2048x39       1.5 mW           2           tso_top
 Revisions
 ---------
 
-The base revision is closed at 941.176 ps. Both levels are built from the RTL to GDS by ``make signoff``, the slice first, because the top reads the slice's LEF and Liberty views from its routed database. Both levels are filled with decap cells between two-site fillers. The hand-off views of the base revision come from layouts S10 and T16 and from their whole sign-off runs (``runs/whole_signoff.rst``).
+The base revision is closed at 941.176 ps. Both levels are built from the RTL to GDS by ``make signoff``, the slice first, because the top reads the slice's LEF and Liberty views from its routed database. Both levels are filled with decap cells between two-site fillers. The hand-off views of the base revision come from layouts S10 and T16 and from their whole sign-off runs (run record Whole sign-off runs of both revisions).
 
-The ECO revision raises core_clk to 909.091 ps, with axil_clk at twice the core period and the RTL unchanged (frozen at commit b558331). ``make eco`` builds it by timing ECO rounds on the routed databases of both levels, the slice first and the top on the views of the slice's revision, with the constraints at the new period (``CORE_PERIOD_PS=909.091``). SLVT cells may then take up to 35% of each level's standard cells, and all rounds together may change at most 5% of a level's instances. On S10 and T16 the slice took one round (SE3: 273 SLVT swaps and 3 hold buffers, 0.70% of its instances) and the top two (TE5: 264 SLVT swaps, 0.41%). The slice's revision passed its whole sign-off run (SE3: setup +19.1 ps at func SS, hold +12.8 ps at func FF, 97.2 mW). TE5 has no whole run yet. Its predecessor TE4, built the same way on T14 with filler-only fill, passed its whole run (setup +13.4 ps, hold +10.7 ps, 434.2 mW in all, static drop 0.52% on VDD), and flat timing of SE2 with TE4 gave +18.2 ps and +10.7 ps. Hand-off views of the ECO revision are collected with ``make handoff-eco`` from the runs of SE3 and TE5, and wait for TE5's.
+The ECO revision raises core_clk to 909.091 ps, with axil_clk at twice the core period and the RTL unchanged (frozen at commit b558331). ``make eco`` builds it by timing ECO rounds on the routed databases of both levels, the slice first and the top on the views of the slice's revision, with the constraints at the new period (``CORE_PERIOD_PS=909.091``). SLVT cells may then take up to 35% of each level's standard cells, and all rounds together may change at most 5% of a level's instances. On S10 and T16 the slice took one round (SE3: 273 SLVT swaps and 3 hold buffers, 0.70% of its instances) and the top two (TE5: 264 SLVT swaps, 0.41%). Both levels of the revision passed their whole sign-off runs: SE3 with setup +19.1 ps at func SS, hold +12.8 ps at func FF and 97.2 mW, and TE5 with setup +22.2 ps at func SS, hold +10.0 ps at func FF, 434.3 mW in all and a static drop of 0.56% on VDD. Flat timing of TE5 with four copies of SE3 gave setup +17.4 ps and hold +10.0 ps. Hand-off views of the ECO revision are collected with ``make handoff-eco`` from the runs of SE3 and TE5.
 
 Open items
 ----------
 
 These items are open in ``signoff/pending`` or in the run records:
 
-- tso_top is signed off on T16; tso_slice on S10, and tso_slice_eco on SE3.
-- The ECO revision's top TE5 has not had a whole run (its run was stopped by the kernel for lack of memory after 15 checks had passed).
+- All four configurations are signed off: tso_slice on S10, tso_top on T16, tso_slice_eco on SE3 and tso_top_eco on TE5.
 - The design places 190,639 standard cells and 32,326 taps (S10, T16) against the requirements' estimate of about 124,000.
 - The slices' timing views time the paths into a slice 26 to 40 ps more favourably than flat timing (T13 and T14), though those paths keep 117 ps or more of setup slack flat.

@@ -14,29 +14,29 @@ The design has two hardened levels. tso_slice is laid out once and placed four t
 Level      Instances                  Contents                                                         Own cells (plan)     Macros
 =========  =========================  ===============================================================  ===================  ===========================
 tso_top    1                          engine inputs, 4x4 crossbar with admission, send-descriptor       16,000               2 fakeram7_2048x39
-                                      table, completions, AXI4-Lite register file, status, clock gate,
-                                      reset synchronizers
+                                      table, completions, AXI4-Lite register file, status, clock
+                                      gate, reset synchronizers
 tso_slice  4 (u_slice0 to u_slice3)   ingress, reorder tracker, payload buffer, connection state and    27,000 each          8 fakeram7_64x256,
                                       carry, checksum update and stamp, egress                                               4 fakeregfile_128x64
 =========  =========================  ===============================================================  ===================  ===========================
 
 That is about 124,000 placed cells and 50 macros. The tracker size TRACKER_ENTRIES (32 planned, 16 to 48 accepted) is the sizing parameter, in the package tso_pkg. It is set to 34.
 
-The routed levels place more cells than that estimate. In layouts S9 and T13 (``scripts/cell_breakdown.py`` on their final DEFs) they come from these sources:
+The routed levels place more cells than that estimate. In the release layouts S10 and T16 (``scripts/cell_breakdown.py`` on their final DEFs and synthesized netlists) they come from these sources:
 
 =====================  =============  =============
 Source                 tso_slice      tso_top own
 =====================  =============  =============
-synthesis, placed      25,738         31,461
-clock tree             401            652
-port buffers           488            2,563
-hold buffers           1,907          6,190
-other repair           6,192          8,071
-standard cells         34,726         48,937
+synthesis, placed      25,738         32,191
+clock tree             401            556
+port buffers           488            2,741
+hold buffers           1,902          9,169
+other repair           6,192          7,098
+standard cells         34,721         51,755
 taps                   4,817          13,058
 =====================  =============  =============
 
-The whole design therefore places 187,841 standard cells besides 32,326 taps. The top's own synthesized netlist (32,117 cells) is twice the planned 16,000, because the engine skid buffers, the crossbar's per-slice registers and the descriptor valid bits alone are about 7,000 flip-flops. Repair at the top is mostly hold buffers on the engine inputs, whose minimum input delay of 0 meets registers behind clock gates, and buffers on the long nets between the west region and the slices.
+The whole design therefore places 190,639 standard cells besides 32,326 taps. The top's own synthesized netlist (32,942 cells) is twice the planned 16,000, because the engine skid buffers, the crossbar's per-slice registers and the descriptor valid bits alone are about 7,000 flip-flops. Repair at the top is mostly hold buffers on the engine inputs, whose minimum input delay of 0 meets registers behind clock gates, and buffers on the long nets between the west region and the slices.
 
 Data path
 ---------
@@ -69,7 +69,7 @@ Clocks, resets and modes
 =========  =====================================  ===================================  ===================================================
 Clock      Source                                 Period                               Notes
 =========  =====================================  ===================================  ===================================================
-core_clk   port clk, mode func                    941.176 ps, 909.091 ps after the ECO every slice port is on this clock
+core_clk   port clk, mode func                    941.176 ps; 909.091 ps after ECO     every slice port is on this clock
 axil_clk   clock gate u_axil_clock_gate on clk    two core periods, high for one half  enable s_axil_aclken, test enable test_mode
 scan_clk   port clk, modes shift and capture      10 ns
 =========  =====================================  ===================================  ===================================================
@@ -96,11 +96,11 @@ The port budgets of tso_top are shares of the period of the clock that times the
 =====================  ======  ==================  =============================
 Interface              Share   External at 941 ps  Left inside at 909 ps
 =====================  ======  ==================  =============================
-engines (s_engN_)      40%     376 ps              545 ps
+engines (``s_engN_``)  40%     376 ps              545 ps
 descriptor post        50%     471 ps              455 ps
 completion             50%     471 ps              455 ps
 AXI4-Lite              50%     941 ps of axil_clk  909 ps of axil_clk
-MAC (m_macN_)          45%     424 ps              500 ps
+MAC (``m_macN_``)      45%     424 ps              500 ps
 scan and test_mode     40%     4 ns in test modes  not critical
 =====================  ======  ==================  =============================
 
@@ -133,9 +133,10 @@ top, west    four engines of 381 signals                                 1,524
 top, east    four MAC streams of 291 signals                             1,164
 top, north   clk, rst_n, post (98), completion (34), AXI4-Lite (108),    520
              scan_en, test_mode, scan_in and scan_out (276)
-slice, west  in_ (406 with credits and expected key), send_ (64),        676
-             done_ (1), cfg_ (145), clk, rst_n and scan (60)
-slice, east  mac_ (291)                                                  291
+slice, west  ``in_`` (406 with credits and expected key), ``send_``      676
+             (64), ``done_`` (1), ``cfg_`` (145), clk, rst_n and
+             scan (60)
+slice, east  ``mac_`` (291)                                              291
 ===========  ==========================================================  =======
 
 The west edge of the top has 331 um above the keep-out, which is 6,900 M4 tracks at 48 nm, so the engine pins take about one track in four on M4 and M6. The west edge of a slice has 89.9 um, or 1,873 M4 tracks, for 676 pins.

@@ -82,3 +82,25 @@ SLVT share of standard cells          0.8%             not counted      0.3%
 ====================================  ===============  ===============  ===============
 
 The sign-off figures come from partial runs of ``signoff/tso_slice_eco.toml`` and ``signoff/tso_top_eco.toml`` with the checks lock, design, frozen, slack and electrical, worst over the three modes. Frozen passed at both levels (ports, logic, clock tree, pins, pin order and outline against the base's DEF). The worst setup path of TE4 in sign-off is s_axil_aclken into the AXI4-Lite clock gate's enable, and its worst hold path is at the fast corner, from ``g_engine[0].u_input.beat_valid`` to a scan input in the crossbar's admission. Neither level has had a whole sign-off run of the revision, and the DRC, LVS, power, IR drop, the audits, the bench at the revision's period and the own checks of ``make signoff`` have not run on SE2 and TE4.
+
+On the decap-filled layouts S10 and T16
+---------------------------------------
+
+With decap fill (``flow/common/fill.tcl``) the base layouts became S10 and T16, and ``make eco`` ran on them at commit 26c535c and again, from an empty build folder, at commit ba6b222, with the same swaps and slack. The slice round (SE3) started at -68.9 ps with the port shares of ``eco/tso_slice_ports.sdc`` (+13.1 ps at the slice's own budgets), and three swap passes (268, 5 and 0 cells) took it to +10.3 ps; three hold buffers followed. The top's first round (TE5, round 1), on the views of SE3, started at -12.8 ps and one swap pass of 264 cells took it to +20.1 ps; the second round, on the sign-off style extraction, started at +17.4 ps and changed nothing. Neither level resized, moved or buffered a cell for setup.
+
+====================================  =========================  =========================
+Figure                                SE3                        TE5
+====================================  =========================  =========================
+setup at start, flow                  -68.9 ps                   -12.8 ps (round 1),
+                                                                 +17.4 ps (round 2)
+setup after the rounds, flow          +10.3 ps                   +17.4 ps
+setup, sign-off, func SS / TT / FF    +19.1 / +136.3 / +193.7    +22.2 / +172.8 / +229.1
+hold, sign-off, SS / TT / FF          +33.5 / +20.2 / +12.8      +31.8 / +21.2 / +10.0
+SLVT swaps, resizes, added cells      273, 0, 3                  264, 0, 0
+instances changed against the base    276 of 39,550 (0.70%)      264 of 64,819 (0.41%)
+SLVT share of standard cells          0.8%                       0.5%
+flat timing, func SS / FF             not run alone              setup +17.4 ps, hold
+                                                                 +10.0 ps, with four SE3
+====================================  =========================  =========================
+
+Sign-off figures are from the whole runs of ``signoff/tso_slice_eco.toml`` (SIGNOFF PASS, 30 checks, 23 minutes) and ``signoff/tso_top_eco.toml`` (``--record``, SIGNOFF PASS, 30 checks, 56 minutes) at commit ba6b222, in a build folder made from scratch; the slice's run gave SE3's figures of the earlier run to the last digit. The worst setup path of TE5 in sign-off is ``u_send_table.staged[0]`` to ``u_send_table.command_address[6]`` (func SS), and its worst hold path is ``u_crossbar.g_port[0].g_detour.detour_payload[23]`` into the scan input of ``detour_payload[9]`` (FF). Flat timing of TE5 with four copies of SE3 (``make flat-timing-eco``, the sign-off run's parasitics of each level) met setup by 17.4 ps at func SS and hold by 10.0 ps at func FF, the shift and capture modes included. The scan shift simulations of the revision's netlists passed (28 chains in the slice, longest 351; 138 in the top, longest 362).

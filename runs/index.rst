@@ -393,12 +393,12 @@ Every run that reached a saved stage and decided something is listed here, newes
    * - TE5
      - tso_top
      - ECO revision at 909.091 ps on T16 with the views of SE3: 264 SLVT swaps
-     - GDS; sign-off stopped by the kernel for lack of memory after 15 checks passed
-     - not recorded
-     - not recorded
-     - not recorded
+     - GDS; whole sign-off: PASS, 30 checks (``--record``, built anew at commit ba6b222); its first run was stopped by the kernel for lack of memory after 15 checks passed
+     - +22.2
+     - 0
+     - +10.0
      - none
-     - not run
+     - 0
      - 7,112
      - 67.5%
      - :doc:`whole_signoff`

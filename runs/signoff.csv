@@ -9,7 +9,7 @@ tso_slice,exceptions,6
 tso_slice,hold_slack_ns,0.012771
 tso_slice,period_ns,0.941176
 tso_slice,power_mw,94.7789
-tso_slice,setup_slack_ns,0.043692
+tso_slice,setup_slack_ns,0.04303
 tso_slice,synth_cells,26681
 tso_slice,timed_endpoints,69849
 tso_slice,wire_length_um,566612
@@ -23,7 +23,7 @@ tso_slice_eco,exceptions,6
 tso_slice_eco,hold_slack_ns,0.012771
 tso_slice_eco,period_ns,0.909091
 tso_slice_eco,power_mw,97.1979
-tso_slice_eco,setup_slack_ns,0.019151
+tso_slice_eco,setup_slack_ns,0.019096
 tso_slice_eco,synth_cells,26681
 tso_slice_eco,timed_endpoints,69849
 tso_slice_eco,wire_length_um,566614

@@ -119,9 +119,46 @@ The project's own checks on S10, T16, SE3 and TE5 passed, each with its bad inpu
 
 
 
+Release 1.0
+-----------
+
+A clone of commit 9b664a2 was made in a new, empty build folder, and ``make signoff SIGNOFF_FLAGS=--release`` ran in it as one command on eight cores, from 02:00 to 04:37 (2 h 37 min), with no other heavy job on the machine. It rebuilt both levels from the RTL to GDS in 7 minutes, ran the ECO rounds beside the first run, and ran ``signoff run --release`` on each of the four configurations, one at a time under the lock, in the order in which they took it: tso_slice (18 min), tso_slice_eco (23 min), tso_top (50 min) and tso_top_eco (58 min). The release bars compare every figure with ``runs/signoff.csv``, so the record of tso_top_eco was renewed on TE5 before it (commit 9b664a2). The log of used memory, every 10 seconds, read at most 29.2 GB, in the first minutes of tso_top.
+
+=====================  ==========  ===========================  ======================================
+Configuration          Layout      Verdict                      Record check
+=====================  ==========  ===========================  ======================================
+tso_slice              S10         SIGNOFF PASS, 29 checks      16 of 16 figures within 2%
+tso_slice_eco          SE3         SIGNOFF PASS, 30 checks      16 of 16 figures within 2%
+tso_top                T16         SIGNOFF PASS, 30 checks      17 of 17 figures within 2%
+tso_top_eco            TE5         SIGNOFF PASS, 31 checks                 17 of 17 figures within 2%
+=====================  ==========  ===========================  ======================================
+
+The figures of tso_top and tso_top_eco equal their records, written on T16 and TE5, to the digits that ``runs/signoff.csv`` keeps, and those of the slices equal the earlier runs of S10 and SE3. The slices' records had been written on S9 and SE2 and differed only in setup slack (+43.7 against +43.0 ps, +19.2 against +19.1 ps); these two rows were then renewed from the release build with ``signoff run --only slack --record`` on each slice configuration (3.5 minutes each), so that the record now holds the release run's figures at both levels. All 26 steps of ``build/signoff/summary.txt`` passed: the four runs, the ECO rounds with their change count and its bad input, the floorplan checks of both levels with the slice's bad input, the scan shift simulations of both revisions (28 chains in the slice, longest 351; 138 in the top, longest 362) with their bad inputs, the four-state simulation, the state bridge's directed test, flat timing of both revisions, the boundary comparison and the hand-off of both revisions, each with its bad input where it has one.
+
+Figures of the release run, per mode and corner (slack in ps; hold is the same in the three modes; flat timing is the top with four copies of its revision's slice):
+
+=============================  ==========================  ==========================  ==========================  ==========================
+Figure                         tso_slice (S10)             tso_top (T16)               tso_slice_eco (SE3)         tso_top_eco (TE5)
+=============================  ==========================  ==========================  ==========================  ==========================
+period                         941.176                     941.176                     909.091                     909.091
+setup func SS / TT / FF        +43.0 / +150.5 / +207.6     +29.8 / +188.9 / +245.3     +19.1 / +136.3 / +193.7     +22.2 / +172.8 / +229.1
+setup shift, capture SS        +4,119.5                    +4,594.3                    +4,122.0                    +4,594.3
+setup shift, capture TT        +4,226.9                    +4,718.0                    +4,227.2                    +4,718.0
+setup shift, capture FF        +4,284.1                    +4,774.8                    +4,284.6                    +4,774.8
+hold SS / TT / FF              +37.4 / +21.0 / +12.8       +37.2 / +22.8 / +10.0       +33.5 / +20.2 / +12.8       +31.8 / +21.2 / +10.0
+flat setup SS, hold FF         not applicable              +29.4, +10.0                not applicable              +17.4, +10.0
+clock slew TT                  28.9                        37.1                        28.9                        37.1
+power (mW)                     94.8                        423.2 in all                97.2                        434.3 in all
+static IR drop, worse rail     0.91%                       0.54%                       0.94%                       0.56%
+bench a slice                  272.0 Gb/s, 7 cycles        272.0 Gb/s, 7 cycles        281.6 Gb/s, 7 cycles        281.6 Gb/s, 7 cycles
+instances changed, SLVT        none, 0%                    none, 0%                    276 (0.70%), 0.8%           264 (0.41%), 0.5%
+router, DRC violations         0, 0                        0, 0                        0, 0                        0, 0
+=============================  ==========================  ==========================  ==========================  ==========================
+
+The boundary comparison of T16's 40 worst paths into and out of the slices gave flat minus hierarchical -15.7 ps on average, -40.0 ps at the least and +4.1 ps at the most. Global routing left no gcell edge short of free tracks at either level. Placed standard cells: 34,721 in the slice and 51,755 in the top (190,639 in the whole design) besides 4,817 and 13,058 taps.
+
 Not run
 -------
 
-- A whole run of tso_top_eco on TE5, the ECO revision's top with decap fill.
-- ``make signoff`` to its end as one command, the ``--release`` runs of the four configurations and the tag of release 1.0.
-- Flat timing, the boundary comparison and the hand-off on the outputs of SE3 and TE5.
+- A CI run (``.ci/run``) beside the release run, which would have shared its memory; CI runs on each landing.
+- The boundary comparison on the ECO revision: ``make flat-boundary`` compares the base revision only.
