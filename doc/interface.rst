@@ -120,7 +120,7 @@ For each port the unit keeps a current send, whose segments it is releasing, and
 Window
 ~~~~~~
 
-The payload buffer of a port holds 64 stripes of 8 beats. A waiting segment of L beats takes ceil(L / 8) + 1 stripes of the window, whatever the bank it starts in. The tracker of a port holds TRACKER_ENTRIES (34) segments. A segment holds its entry and stripes from its admission until its last beat has been read for the MAC.
+The payload buffer of a port holds 64 stripes of 8 beats. A waiting segment of L beats takes ceil(L / 8) + 1 stripes of the window, whatever the bank it starts in. The tracker of a port holds TRACKER_ENTRIES (32) segments. A segment holds its entry and stripes from its admission until its last beat has been read for the MAC.
 
 The engines must keep the disorder of each port within the window: at most TRACKER_ENTRIES - 1 segments and at most 56 stripes may be taken by segments other than the expected one. A segment takes its share from the moment an engine offers its head, including a head that waits at the crossbar, until its last beat has been read, so two engines that each offer a segment that would fit alone must count both. Only the expected segment itself is exempt. A faulty copy counts until the slice drops it, even when it carries the expected key. The unit holds one entry and 8 stripes for the expected segment, so the expected segment is always admitted when it arrives.
 

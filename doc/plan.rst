@@ -20,7 +20,7 @@ tso_slice  4 (u_slice0 to u_slice3)   ingress, reorder tracker, payload buffer, 
                                       carry, checksum update and stamp, egress                                               4 fakeregfile_128x64
 =========  =========================  ===============================================================  ===================  ===========================
 
-That is about 124,000 placed cells and 50 macros. The tracker size TRACKER_ENTRIES (32 planned, 16 to 48 accepted) is the sizing parameter, in the package tso_pkg. It is set to 34.
+That is about 124,000 placed cells and 50 macros. The tracker size TRACKER_ENTRIES (32 planned, 16 to 48 accepted) is the sizing parameter, in the package tso_pkg. It is set to 32, the planned size. No more than 30 entries can be in use at once (run record Surviving mutants), so entries above 32 would only add cells.
 
 The routed levels place more cells than that estimate. In the release layouts S10 and T16 (``scripts/cell_breakdown.py`` on their final DEFs and synthesized netlists) they come from these sources:
 

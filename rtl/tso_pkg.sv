@@ -69,7 +69,7 @@ package tso_pkg;
   localparam int EGRESS_DEPTH = 8;
 
   // sizing parameter, 16 to 48 accepted
-  localparam int TRACKER_ENTRIES = 34;
+  localparam int TRACKER_ENTRIES = 32;
   localparam int TRACKER_ID_W = $clog2(TRACKER_ENTRIES);
 
   // credits returned by a slice in one cycle
