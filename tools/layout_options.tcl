@@ -9,3 +9,12 @@ set_opt_config -keep_port_buffers 1
 # Repair gives nets into and over hardened blocks sharper edges against crosstalk from their neighbours,
 # which no limit of the sign-off asks for. At the top that took 15,700 buffers at global routing.
 set_signoff_parts -noise_cures 0
+
+# option words of the router's own that the flow scripts splice into standard commands
+# a bound on the skew among the registers of a clock tree, in ps
+proc clock_tree_skew_bound {skew} {
+    list -max_skew $skew
+}
+
+# hold repair of the ends that miss the margin, with no padding of the ends that meet it
+set ::hold_missed_only {-hold_missed_only}
