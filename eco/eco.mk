@@ -4,8 +4,9 @@ ECO_VT = RVT LVT SLVT
 ECO_SLVT_LIMIT = 35
 # share of a level's base instances that all rounds together may add, resize or move
 ECO_CHANGE_LIMIT = 5
-# setup slack in ps that the swaps and repairs aim for
-ECO_SETUP_MARGIN = 10
+# setup slack in ps that the swaps and repairs aim for; at 10 the slice's round on the mid-length clock pin
+# ended at +13.5 ps, under the +15 ps that each level of the revision must keep
+ECO_SETUP_MARGIN = 20
 ECO_FILL_CELLS = $(foreach vt,$(ECO_VT),FILLER_ASAP7_75t_$(patsubst %VT,%,$(vt)) FILLERxp5_ASAP7_75t_$(patsubst %VT,%,$(vt)))
 
 # slice rounds, each from the last routed database
@@ -53,7 +54,8 @@ $(SLICE_ECO_DIR)/changes.txt: $(SLICE_DIR)/final.def $(SLICE_ECO_DIR)/final.def 
 
 slice_eco_check = python3 scripts/check_layout.py --lef $(SLICE_ECO_LEFS) --utilization $(SLICE_UTILIZATION) \
 	--chain-limit $(SCAN_CHAIN_LIMIT) --max-layer $(SLICE_MAX_LAYER) --slvt-limit $(ECO_SLVT_LIMIT) \
-	--side "west:$(subst $(space),$(comma),$(SLICE_WEST_PINS))" --side "east:$(subst $(space),$(comma),$(SLICE_EAST_PINS))"
+	--side "west:$(subst $(space),$(comma),$(SLICE_WEST_PINS))" --side "east:$(subst $(space),$(comma),$(SLICE_EAST_PINS))" \
+	--side "south:$(SLICE_SOUTH_PINS)"
 
 .PHONY: eco slice-eco-rev slice-eco-check slice-eco-changes eco-changes-bad
 slice-eco-changes: $(SLICE_ECO_DIR)/changes.txt

@@ -42,8 +42,9 @@ SLICE_CHANNEL_TRACK_SHARE = 0.5
 SLICE_MACRO_HALO = 1.0
 SLICE_WEST_LEAST = 20
 SLICE_BACK_CELLS = u_stamp_pipe.*
-SLICE_WEST_PINS = in_* send_* cfg_* done_* scan_* test_mode clk rst_n
+SLICE_WEST_PINS = in_* send_* cfg_* done_* scan_* test_mode rst_n
 SLICE_EAST_PINS = mac_*
+SLICE_SOUTH_PINS = clk
 SLICE_PLACE_DENSITY = 0.6
 SLICE_MAX_LAYER = M6
 SCAN_CHAIN_LIMIT = 400
@@ -123,7 +124,8 @@ slice-picture: $(SLICE_DIR)/placed.png
 # floorplan and scan targets of the placed slice
 slice_check = python3 scripts/check_layout.py --lef $(SLICE_LEFS) $(call asap7_lefs,SLVT) --utilization $(SLICE_UTILIZATION) \
 	--chain-limit $(SCAN_CHAIN_LIMIT) --max-layer $(SLICE_MAX_LAYER) --slvt-limit $(SLVT_LIMIT) \
-	--side "west:$(subst $(space),$(comma),$(SLICE_WEST_PINS))" --side "east:$(subst $(space),$(comma),$(SLICE_EAST_PINS))"
+	--side "west:$(subst $(space),$(comma),$(SLICE_WEST_PINS))" --side "east:$(subst $(space),$(comma),$(SLICE_EAST_PINS))" \
+	--side "south:$(SLICE_SOUTH_PINS)"
 space := $(subst ,, )
 comma := ,
 slice-check: $(SLICE_DIR)/5_3_place.odb

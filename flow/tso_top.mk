@@ -76,6 +76,10 @@ $(TOP_DIR)/%: export TOP_TABLE_CHANNEL = 10
 $(TOP_DIR)/%: export TOP_MACRO_HALO = 1.0
 $(TOP_DIR)/%: export TOP_GUIDE_STRIP = 15
 $(TOP_DIR)/%: export TOP_GATHER_HEIGHT = 40
+# pitch and first centre of the top's M5 supply straps, which the floorplan keeps clear of the slices' pins
+$(TOP_DIR)/%: export TOP_M5_PITCH = 5.4
+$(TOP_DIR)/%: export TOP_M5_OFFSET = 0.3
+$(TOP_DIR)/%: export TOP_PIN_CLEARANCE = 3.0
 
 # layout settings
 $(TOP_DIR)/%: export PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* DHL* DLL* ICG*DC*
@@ -161,6 +165,8 @@ top-check-final: $(TOP_DIR)/final.def
 # clock tree, routing and GDS
 $(TOP_DIR)/%: export MIN_CLOCK_LAYER = M4
 $(TOP_DIR)/%: export HOLD_MARGIN = 10
+$(TOP_DIR)/%: export EARLY_HOLD_REPAIR = 0
+$(TOP_DIR)/%: export FEED_THROUGH_BUFFERS = 0
 # buffers and inverters keep their size through hold repair on the routed database
 $(TOP_DIR)/%: export ECO_KEEP_DRIVERS = 1
 $(TOP_DIR)/%: export FILL_CELLS = $(SLICE_FILL_CELLS)

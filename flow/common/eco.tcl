@@ -35,7 +35,7 @@ if {$::env(ECO_KEEP_DRIVERS)} {
     set drivers [concat [get_cells -filter "ref_name =~ BUF*"] [get_cells -filter "ref_name =~ INV*"]]
     set_dont_touch $drivers
 }
-repair_hold
+repair_hold routed
 if {$::env(ECO_KEEP_DRIVERS)} {
     unset_dont_touch $drivers
 }

@@ -38,15 +38,23 @@ proc save_stage {} {
     write_def [file rootname $::env(STAGE_OUT)].def
 }
 
+# Only ends that miss the hold margin are repaired. By default the repair also pads ends that meet it,
+# which put 376 cells on one failing end in the slice's routed stage of S10.
 # The kit's delay cells fall under the bar on its weakest cells, yet hold repair needs them. Without them
 # it strings BUFx2 cells of about 11 ps each at the fast corner, up to eight on one path. They are freed
 # for hold repair alone, and the input port buffers are kept from it meanwhile: resized to a delay cell,
 # one drove its wire to 324 ps of slew at sign-off, over the 320 ps limit.
-proc repair_hold {} {
+# With EARLY_HOLD_REPAIR at 0, hold is left to the repair on extracted wires after routing, because
+# the estimates before it read the top's clock branches up to 140 ps late (run record Clock structure).
+proc repair_hold {{stage early}} {
+    if {$stage eq "early" && [info exists ::env(EARLY_HOLD_REPAIR)] && !$::env(EARLY_HOLD_REPAIR)} {
+        puts "hold repair left to the routed stage"
+        return
+    }
     set port_buffers [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [all_inputs]] -filter "direction == input"]]
     set_dont_touch $port_buffers
     unset_dont_use $::env(PNR_HOLD_CELLS)
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::hold_missed_only
     set_dont_use $::env(PNR_HOLD_CELLS)
     unset_dont_touch $port_buffers
 }

@@ -217,6 +217,10 @@ foreach {side patterns} [list left $::env(SLICE_WEST_PINS) right $::env(SLICE_EA
         set_io_pin_constraint -group -pin_names $names
     }
 }
+# The clock pin sits at mid-length of the south edge, over the cell band, so that no register of the
+# strip lies more than half its length from the root of the tree.
+set clock_x [expr {$die_width / 2}]
+set_io_pin_constraint -region bottom:[expr {$clock_x - 1}]-[expr {$clock_x + 1}] -pin_names clk
 place_pins -hor_layers {M4 M6} -ver_layers {M5} -corner_avoidance 2
 
 # taps, with a halo that keeps cells clear of the macro pins

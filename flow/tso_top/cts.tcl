@@ -20,8 +20,9 @@ foreach inst [$block getInsts] {
 
 # clock tree
 # The slices' views carry their own insertion delay (min and max clock tree path), so the builder takes
-# their clock pins early enough for their registers to line up with the top's.
-clock_tree_synthesis
+# their clock pins early enough for their registers to line up with the top's. The bound keeps the
+# builder from spending skew on data paths, which the slices' views at the boundary would not see.
+clock_tree_synthesis {*}[clock_tree_skew_bound 100]
 detailed_placement
 
 proc get_net_driver {net} {
@@ -137,7 +138,19 @@ foreach corner {slow fast} {
     report_checks -path_delay min -corner $corner -format end -group_path_count 1
 }
 report_clock_skew
+report_clock_skew -include_internal_latency
 report_clock_latency
+source [file join [file dirname [info script]] .. common clock_groups.tcl]
+report_clock_groups {
+    "slice clock pins" u_slice*
+    "engine inputs" g_engine*
+    "crossbar and ports" {u_crossbar* g_port*}
+    "descriptor tables" u_send_table.u_table_*.u_macro
+    "send table" u_send_table*
+    "register file" u_regfile*
+    "state bridge" u_state_bridge*
+    completion u_completion*
+} $reports/cts_clock_groups.txt
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/cts_setup.rpt
 report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/cts_hold.rpt
 report_cell_usage

@@ -93,6 +93,25 @@ puts [format "height of the slice stack %.3f um, least width for the keep-out st
 
 # slices stacked on the east edge, u_slice0 at the south
 set slice_x [snap_down [expr {$width - $mac_strip - $slice_width}] $macro_x_grid]
+
+# The slices' west pins escape on M4 and M6, and the via stacks from the rails to an M5 strap of the top
+# west of the stack hem them in within about 3 um, so the stack moves west by grid steps until no strap is
+# that near. Straps under the slices are cut by their blockages.
+set core_x [snap $margin $site_width]
+proc strap_gap {x} {
+    set gap 1e9
+    # VSS strap, then VDD one width and spacing east of it; the gap counts from the strap's edge
+    foreach shift {0.0 0.192} {
+        set first [expr {$::core_x + $::env(TOP_M5_OFFSET) + $shift}]
+        set nearest [expr {$first + floor(($x - $first) / $::env(TOP_M5_PITCH)) * $::env(TOP_M5_PITCH)}]
+        set gap [expr {min($gap, $x - $nearest - 0.06)}]
+    }
+    return $gap
+}
+while {[strap_gap $slice_x] < $::env(TOP_PIN_CLEARANCE)} {
+    set slice_x [expr {$slice_x - $macro_x_grid}]
+}
+puts [format "slices at x %.3f um, %.2f um from the nearest M5 strap" $slice_x [strap_gap $slice_x]]
 set slice_y [snap [expr {($height - 3 * $slice_pitch - $slice_height) / 2}] $macro_y_grid]
 for {set n 0} {$n < 4} {incr n} {
     place_macro -macro_name u_slice$n -location [list $slice_x [expr {$slice_y + $n * $slice_pitch}]] \

@@ -14,7 +14,7 @@ set core_x_max [expr {[[$block getCoreArea] xMax] / double($dbu)}]
 # Rails on M1 and M2 and straps on M5 and M6 as in the slices, under M7 straps that cross the whole die.
 # The M7 straps are the top's supply pins, fed from above. An -offset is the distance from the core's
 # west edge to the centre of the set's first strap; VSS comes first in each set.
-set m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m5 [list width 0.12 spacing 0.072 pitch $::env(TOP_M5_PITCH) offset $::env(TOP_M5_OFFSET)]
 set m7 {width 0.544 spacing 0.096 pitch 10.8 offset 2.0}
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
@@ -96,15 +96,35 @@ set slice_box [[$block findInst u_slice0] getBBox]
 set slice_centre [expr {([$slice_box xMin] + [$slice_box xMax]) / 2.0 / $dbu}]
 set m7_width [dict get $m7 width]
 set m7_spacing [dict get $m7 spacing]
-set vss_centre [expr {$slice_centre - $m7_spacing / 2 - $m7_width / 2}]
-set vdd_centre [expr {$slice_centre + $m7_spacing / 2 + $m7_width / 2}]
-foreach net {VSS VDD} {
-    foreach x [strap_centres $m7 $net $core_x $core_x_max] {
-        if {abs($x - $vss_centre) < $m7_width + 0.3 || abs($x - $vdd_centre) < $m7_width + 0.3} {
-            error "a regular $net M7 strap at x $x lies on the pair at the slices' centre line"
+# Where a regular strap lies on the line, the pair moves aside by the least step that clears it.
+proc pair_clear {centre} {
+    foreach net {VSS VDD} {
+        foreach x [strap_centres $::m7 $net $::core_x $::core_x_max] {
+            foreach side {-1 1} {
+                set strap [expr {$centre + $side * ($::m7_spacing / 2 + $::m7_width / 2)}]
+                if {abs($x - $strap) < $::m7_width + 0.3} {
+                    return 0
+                }
+            }
+        }
+    }
+    return 1
+}
+set pair_centre ""
+for {set step 0} {$step <= 30} {incr step} {
+    foreach side {1 -1} {
+        set centre [expr {$slice_centre + $side * $step * 0.1}]
+        if {$pair_centre eq "" && [pair_clear $centre]} {
+            set pair_centre $centre
         }
     }
 }
+if {$pair_centre eq ""} {
+    error "no place within 3 um of the slices' centre line for the M7 pair"
+}
+puts [format "M7 pair at x %.3f um, %.3f um from the slices' centre line" $pair_centre [expr {$pair_centre - $slice_centre}]]
+set vss_centre [expr {$pair_centre - $m7_spacing / 2 - $m7_width / 2}]
+set vdd_centre [expr {$pair_centre + $m7_spacing / 2 + $m7_width / 2}]
 lappend extra_straps [list M7 VSS $vss_centre] [list M7 VDD $vdd_centre]
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch 1000 -number_of_straps 2 \
     -offset [format %.3f [expr {$vss_centre - $core_x}]] -extend_to_boundary

@@ -26,7 +26,13 @@ foreach inst [$block getInsts] {
 set_io_pin_constraint -region top:$edge_margin-$table_left -pin_names [get_ports s_axil_*]
 set_io_pin_constraint -region top:$table_left-$table_right -pin_names [get_ports {s_post_* m_cpl_*}]
 set_io_pin_constraint -region top:$table_right-[expr {$slice_left - $edge_margin}] \
-    -pin_names [get_ports {clk rst_n scan_en test_mode scan_in* scan_out*}]
+    -pin_names [get_ports {rst_n scan_en test_mode scan_in* scan_out*}]
+
+# The clock port lies over the slices' clock pins at mid-length, so that the trunk runs straight south
+# over the slice stack to each of them.
+lassign [bounds u_slice0] left bottom right top
+set clock_x [expr {($left + $right) / 2}]
+set_io_pin_constraint -region top:[expr {$clock_x - 1}]-[expr {$clock_x + 1}] -pin_names [get_ports clk]
 
 # engines along the west edge above the keep-out, one band each
 set keepout_top 0.0
