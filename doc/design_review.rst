@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, each time by readers who had no part in it and worked concrete cases through the plan. Rows R1 to R11 come from the first review and rows S1 to S5 from the second. Each row gives the failing case in short, its severity, the fix now in the specification, and the test or run that covers it. Bench runs are named by their plusargs, and the protocol models are described in the chapter on model checking.
+The plan was reviewed twice before design work, each time by readers who had no part in it and worked concrete cases through the plan. Rows R1 to R11 come from the first review and rows S1 to S5 from the second. Rows C1 to C7 come from a third review, of the clock structure and of TRACKER_ENTRIES at 32, which the plan gained after the RTL freeze. Each row gives the failing case in short, its severity, the fix now in the specification, and the test or run that covers it. Bench runs are named by their plusargs, and the protocol models are described in the chapter on model checking.
 
 .. list-table::
    :header-rows: 1
@@ -92,3 +92,38 @@ The plan was reviewed twice before design work, each time by readers who had no 
      - high
      - Both edges of each reset pass through the two synchronizer stages, with no asynchronous clear.
      - bench runs test=core_reset and test=axil_reset; sign-off crossings check (runs S8 and T12)
+   * - C1
+     - With 32 entries, 32 segments of up to 8 beats take every entry and all 64 stripes ahead of a segment that is not yet granted, so nothing is read and the slice stops. The bound of 30 entries in use was not derived from the plan.
+     - high
+     - The plan now states the window rule of the specification: a head without the expected key is admitted only while at most 56 stripes are taken, so one entry and 8 stripes stay free for the expected segment, at most 28 such segments wait, and with the two released segments whose entries are still being freed no more than 30 entries are in use.
+     - segment protocol model; bench runs test=window and test=occupancy (row R1), which pass at 32 entries
+   * - C2
+     - The slice's views give an insertion delay of 235 to 280 ps, a spread of 45 ps against the slice's skew target of 30 ps, and the plan's level count did not support its latency target.
+     - medium
+     - The targets now come from the clock tree stage of the layout on the mid-length pin (296 to 317 ps, skew 21 ps by the builder). The views' minimum and maximum clock tree paths also hold the macros' pins and the spread of the two derates, and are read as such.
+     - clock groups report of the slice's clock tree stage; run record Clock structure
+   * - C3
+     - The top balances its registers to the slices' at SS only, and no figure shows the boundary at FF, where the two trees may scale apart.
+     - medium
+     - The clock groups report gives each group's earliest and latest arrival at FF beside SS, and the boundary paths are timed flat across both levels at both corners.
+     - clock groups report (fast columns); make flat-timing and make flat-boundary
+   * - C4
+     - The engine inputs' minimum delay of 0 from the mean arrival leaves a register at the mean about 25 ps of hold to mend at FF, and one 50 ps after the mean about 80 ps.
+     - medium
+     - Taking the engine registers 60 ps early by pin latencies, which the builder built as skew, cut the top's hold cells from 8,921 to 6,067, but the builder delayed every other group by about 60 ps to make it, and setup fell from +51 to +19 ps at 941 ps, which left the ECO revision no room. It was not kept. Hold is repaired only where it misses, and at the top only on extracted wires. The hold cells at the engine inputs stay listed as an open item.
+     - run record Clock structure; sign-off hold checks of both levels
+   * - C5
+     - The builder's skew figure counts the slices' clock pins without their insertion delay, so a bound of 100 ps on it could never be met and would pull the slices' pins late.
+     - low
+     - The builder applies the bound to the registers (its report of register skew gives 142.5 ps over all ways and edges, derates included) and still balances the slices' pins with their insertion delay. The bound stays, and its figure is read from the groups report and that report, not from the builder's summary line.
+     - clock tree stage log of the top
+   * - C6
+     - The pin table still counted clk among the slice's 676 west pins.
+     - low
+     - The table gives 675 west pins and clk alone on the south edge, and the floorplan check holds clk to the south edge.
+     - make slice-check and slice-check-final (pin sides)
+   * - C7
+     - scan_en is constant in every sign-off mode, so its change between shift and capture is timed in none.
+     - low
+     - No change. Every layout stage times the scan_en and test_mode trees to 3,000 ps, half of the 6 ns that the 10 ns scan clock leaves after the tester's 40%, so the two levels' trees add up within it.
+     - layout stage reports; scan shift simulations of both levels

@@ -39,7 +39,7 @@ highest routing layer              M7                            M6
 supply pins                        M7 straps                     M6 straps
 =================================  ============================  ================================
 
-The slices sit on the east edge of the top, u_slice0 at the south, in R0, with channels of 9.93 um between them and a 6.9 um strip east of them for the MAC port buffers. The top's pins are placed on M4 on the west and east edges and on M5 on the north edge. The south edge has no pins.
+The slices sit on the east edge of the top, u_slice0 at the south, in R0, with channels of 9.93 um between them and a 10.4 um strip east of them, which the MAC outputs cross from the slices' pins to the ports with no buffer. The top's pins are placed on M4 on the west and east edges and on M5 on the north edge. The south edge has no pins.
 
 ===========  =====  ======================================================================  =======
 Edge         Layer  Ports, in order                                                         Pins
@@ -48,12 +48,13 @@ west         M4     ``s_eng0_`` to ``s_eng3_`` in four equal bands from the keep
                     north edge up, ``s_eng0_`` lowest
 east         M4     ``m_macN_`` beside u_sliceN, so ``m_mac0_`` lowest                       1,164
 north        M5     ``s_axil_*`` from the west corner to the descriptor tables,              520
-                    ``s_post_*`` and ``m_cpl_*`` over the tables, and ``clk``, ``rst_n``,
+                    ``s_post_*`` and ``m_cpl_*`` over the tables, ``rst_n``,
                     ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` between the
-                    tables and the slices
+                    tables and the slices, and ``clk`` alone over the middle of the
+                    slices' width
 ===========  =====  ======================================================================  =======
 
-The slice has 676 pins on its west edge on M4 and M6 and its 291 ``mac_`` pins on its east edge on M4. These are seen only inside the top.
+The slice has 675 pins on its west edge on M4 and M6, its 291 ``mac_`` pins on its east edge on M4, and ``clk`` at mid-length of its south edge on M5. These are seen only inside the top.
 
 Keep-out
 --------

@@ -22,21 +22,21 @@ tso_slice  4 (u_slice0 to u_slice3)   ingress, reorder tracker, payload buffer, 
 
 That is about 124,000 placed cells and 50 macros. The tracker size TRACKER_ENTRIES (32 planned, 16 to 48 accepted) is the sizing parameter, in the package tso_pkg. It is set to 32, the planned size. No more than 30 entries can be in use at once (run record Surviving mutants), so entries above 32 would only add cells.
 
-The routed levels place more cells than that estimate. In the release layouts S10 and T16 (``scripts/cell_breakdown.py`` on their final DEFs and synthesized netlists) they come from these sources:
+The routed levels place more cells than that estimate. In the layouts S11 and T17 (``scripts/cell_breakdown.py`` on their final DEFs and synthesized netlists) they come from these sources:
 
 =====================  =============  =============
 Source                 tso_slice      tso_top own
 =====================  =============  =============
-synthesis, placed      25,738         32,191
-clock tree             401            556
-port buffers           488            2,741
-hold buffers           1,902          9,169
-other repair           6,192          7,098
-standard cells         34,721         51,755
-taps                   4,817          13,058
+synthesis, placed      25,413         31,498
+clock tree             439            711
+port buffers           563            1,402
+hold buffers           694            4,245
+other repair           5,392          7,273
+standard cells         32,501         45,129
+taps                   4,817          12,868
 =====================  =============  =============
 
-The whole design therefore places 190,639 standard cells besides 32,326 taps. The top's own synthesized netlist (32,942 cells) is twice the planned 16,000, because the engine skid buffers, the crossbar's per-slice registers and the descriptor valid bits alone are about 7,000 flip-flops. Repair at the top is mostly hold buffers on the engine inputs, whose minimum input delay of 0 meets registers behind clock gates, and buffers on the long nets between the west region and the slices.
+The whole design therefore places 175,133 standard cells besides 32,136 taps. The top's own synthesized netlist (32,345 cells) is twice the planned 16,000, because the engine skid buffers, the crossbar's per-slice registers and the descriptor valid bits alone are about 7,000 flip-flops. Most of the other repair at both levels comes from the repair passes of timing-driven global placement, which are kept, and from setup repair at placement. The hold buffers of the top are mostly on the engine inputs, whose minimum input delay of 0 counts from the reference register's early arrival while the capturing register takes its late one (run record Clock structure and added cells).
 
 Data path
 ---------
@@ -57,7 +57,7 @@ S                        tso_slice   carry (select between forwarded and macro s
 E                        tso_slice   egress skid buffer and the MAC output register
 =======================  ==========  ====================================================================
 
-Admission is decided in tso_top from credits. Each slice returns one entry and ceil(L / 8) + 1 stripes when a segment of L beats is dropped or has been read out of the buffer, and reports its expected key. The crossbar debits the same amounts at the grant, so the slice input needs no ready and no round trip is spent on a segment boundary.
+Admission is decided in tso_top from credits. Each slice returns one entry and ceil(L / 8) + 1 stripes when a segment of L beats is dropped or has been read out of the buffer, and reports its expected key. The crossbar debits the same amounts at the grant, so the slice input needs no ready and no round trip is spent on a segment boundary. A head without the slice's expected key is admitted only while at most 56 stripes are taken, so one entry and 8 stripes always stay free for the expected segment (chapter Interface, section Window). Every segment takes at least two stripes, so at most 28 such segments wait, and with the two released segments whose entries are still being freed no more than 30 entries are in use at once.
 
 The payload buffer of a slice is 64 stripes of 8 beats, one address across all eight macros. A segment starts in the bank after the last beat written, and beat k lies in bank (start + k) mod 8 of the segment's stripes in turn. Written beats therefore rotate through the banks without a break. When the incoming beat and the held beat both wait for the write port, the one that is not in the bank being read is written. A read may stay in one bank for two cycles at a segment boundary, and the read engine never reads the held beat's bank a third time in a row, so the held beat is written within three cycles and the holding register never overflows.
 
@@ -86,6 +86,44 @@ capture    0        1           scan_clk
 
 Both resets enter tso_top and pass through a two-stage synchronizer on their own clock, both edges, with no asynchronous clear. Every other register has a synchronous reset, because the ASAP7 scan flip-flops have none. The core reset is registered once more in the top and again at each slice, and the AXI4-Lite domain lowers its ready outputs from the core reset request onwards, so that no AXI4-Lite access is accepted while the logic behind it is in reset.
 
+Clock structure
+~~~~~~~~~~~~~~~
+
+Each level has one tree on core_clk, built by the router's clock tree builder from a root that the floorplan places. Clock wires use M4 to M6 in the slice and M4 to M7 in the top. The same tree carries scan_clk in the test modes, where the 10 ns period leaves setup free and hold is checked on the same tree at both corners.
+
+In the slice, data flows west to east along a strip of about 429 x 90 um. With the clock pin on the west edge among the data pins, the trunk ran the whole length of the strip, and the tree had seven levels of 55 to 68 ps at SS, with a latency of 360.5 to 385.1 ps (layout S10). The clock pin is therefore placed at mid-length of the south edge, on M5 over the cell band, so that no sink lies more than half the strip and the band's height from the root. The builder's tree from there has six to eight levels. The macros' clock pins stay on the register tree and are balanced with the registers. The sink groups follow the data flow:
+
+=========================  ===========================================================  =======
+Group                      Instances                                                    Sinks
+=========================  ===========================================================  =======
+banks and read select      ``u_reorder.u_payload_buffer``, ``u_reorder.u_read_engine``  2,243
+state and carry            ``u_stamp_pipe.u_state``, ``u_carry``, ``u_access``          224
+tracker                    ``u_reorder.u_tracker``, ``u_reorder.u_send_slots``          3,759
+ingress and stripes        ``u_reorder.u_ingress``, ``u_reorder.u_stripe_allocator``    819
+stamp and egress           the rest of ``u_stamp_pipe``                                 2,547
+=========================  ===========================================================  =======
+
+Every group has the same target, because data passes between all of them in one cycle. The slice's latency must be at most 330 ps at SS by the builder's figure and its skew at most 30 ps, and the mean arrival of each group must lie within 10 ps of the others (``reports/cts_clock_groups.txt`` of the clock tree stage, slow corner with the late derate).
+
+In the top, the four slices are stacked on the east edge, and their clock pins lie on one vertical line at the middle of the stack's width, about 100 um apart. The clock port is placed on the north edge directly above that line, so that the trunk runs straight south to the four pins. The builder reads each slice's insertion delay from its views (their minimum and maximum clock tree paths, 235 to 280 ps at SS) and balances the slices' clock pins with it, so that the slices' registers and the top's meet at the boundary. The top's own sinks are grouped as follows:
+
+=====================  ===========================================================  ==============================
+Group                  Instances                                                    Place
+=====================  ===========================================================  ==============================
+engine inputs          ``g_engine[*]``                                              west edge, one band per engine
+crossbar and ports     ``u_crossbar``, ``g_port[*]``                                beside each slice's west edge
+send table             ``u_send_table``, with the two descriptor tables             north, under their pins
+register file          ``u_regfile``, behind ``u_axil_clock_gate``                  north-west
+state bridge           ``u_state_bridge``                                           beside the slices
+completion             ``u_completion``                                             north
+=====================  ===========================================================  ==============================
+
+Every group of the top has the slices' registers as its target, which are reached at the slice pin's arrival plus the slice's insertion delay. The registers of the top must lie within 100 ps of one another, derates included (the builder's skew bound), and the mean of each group within 20 ps of the slices' registers. The builder's own skew figure counts the slices' clock pins at their pin arrival, without the insertion delay behind them, so at the top it is at least that delay and is read beside the groups' figures, not instead of them.
+
+The engine inputs have a minimum input delay of 0 from the mean arrival at the top's registers. Their registers therefore need no hold delay beyond the hold uncertainty (10 ps) and the late derate on their own clock path against the mean (5% of about 300 ps at FF), as long as their group stays at the mean. The descriptor tables are hung on the top's register tree after it is built, each on a buffer of its own (a twin of the nearest register leaf's buffer on the same parent net), because a table's clock pin (25 fF) loads a leaf as much as its registers together.
+
+u_axil_clock_gate is a sink of the core tree, and the builder builds the register file's tree behind it and balances that tree with the rest. The gate is therefore reached earlier than the registers by the depth of the tree behind it. Its enable comes straight from the port s_axil_aclken, whose input delay (50% of the period) counts from the mean arrival at the registers, so the gate's setup check on the enable has that depth less time than a register would have.
+
 Timing budgets
 --------------
 
@@ -106,11 +144,11 @@ scan and test_mode     40%     4 ns in test modes  not critical
 
 Every port of either level is registered next to its pin, except the clock, the resets, s_axil_aclken and the scan ports, so the time left inside covers one register's clock-to-output or setup and the wire to the pin.
 
-The slice's pins toward the top's registers take a quarter of the period on the top's side, which covers a register's clock-to-output, the wire and the skew between the two levels' trees. The slice's MAC pins run on to the top's MAC ports, whose budget is 45%, so the slice times them with 55% outside. The top keeps 10% for its port buffer, the wire across the edge strip and the skew between the levels, which is 94 ps at 941 ps and 91 ps at 909 ps. mac_tready is the one MAC pin that enters logic in the slice (the egress count and its clock gates).
+The slice's pins toward the top's registers take a quarter of the period on the top's side, which covers a register's clock-to-output, the wire and the skew between the two levels' trees. The slice's MAC pins run on to the top's MAC ports, whose budget is 45%, so the slice times them with 55% outside. The top keeps 10% for the wire across the edge strip and the skew between the levels, which is 94 ps at 941 ps and 91 ps at 909 ps. The slice's last driver of each MAC output sits beside its pin, so the top puts no buffer of its own on these feed-throughs. mac_tready is the one MAC pin that enters logic in the slice (the egress count and its clock gates).
 
 Cells come from the RVT and LVT libraries. SLVT cells may take at most 25% of each level's standard cells by count (taps and fill excluded) in the base revision, so that the ECO revision stays within 35%.
 
-The slice's timing views lump the wire behind each output pin at its driver, so the slice holds its outputs to a 100 ps slew, which puts the last driver of every output beside its pin. The top holds every net to the kit cells' limit of 320 ps. The clock tree builder of the top reads the slices' insertion delay from their views (their minimum and maximum clock tree paths) and balances the slices' clock pins with it. The descriptor tables are hung on the top's register tree after it is built rather than on a tree of their own. Each gets a buffer of its own, a twin of the nearest register leaf's buffer on the same parent net, because a table's clock pin (25 fF) loads a leaf as much as its registers together.
+The slice's timing views lump the wire behind each output pin at its driver, so the slice holds its outputs to a 100 ps slew, which puts the last driver of every output beside its pin. The top holds every net to the kit cells' limit of 320 ps.
 
 The slices' timing views are written without the slice's own 5% OCV, because the top applies its 5% to every arc of a view as to its own cells. The memories inside keep the rest of their 10% (late 1.10 / 1.05, early 0.90 / 0.95), so that a path through a slice pin carries the same derates in the top's timing as in flat timing.
 
@@ -121,7 +159,7 @@ Floorplan
 
 The block is a rectangle 1.3 times as wide as it is tall. The plan's first estimate was a die of 520 x 400 um with slices of about 380 x 90 um. The floorplan scripts derive both from the synthesized netlists, and the figures below are those of the placed runs S5 and T4 (see the run table).
 
-The slice's height is fixed at 90 um (89.91 um on the row grid), and its width follows from the slice utilization of 52% with the synthesized cell area, the scan swap, an allowance of 12% for repair and the clock tree, and the channel widths. That gives 432.97 x 89.91 um. The top stacks the four slices on the east edge with channels of 9.93 um (at most 12 um), u_slice0 at the south, and keeps a strip of about 6.9 um at the east edge for the MAC port buffers. The keep-out for the process and thermal monitor is the south-west corner, a fifth of the die width by a quarter of its height. The die must be wide enough for the keep-out, a strip of about 20 um for the wires into u_slice0 beside it, the slices and the MAC strip: (433.0 + 6.9 + 19.4) / (1 - 0.2) = 574 um, so the die is 574.24 x 441.72 um, and the keep-out 114.8 x 110.4 um. It takes no cells and no signal wires below M6. The top's region west of the slices, about 134 um wide, holds the engine input registers along the west edge above the keep-out, the crossbar beside the slices' west edges, and the two descriptor macros in the north under the post and completion pins, as a facing MY and R0 pair. The wires to u_slice0 run through the strip between the keep-out and the slices, or over the keep-out on M6 and M7.
+The slice's height is fixed at 90 um (89.91 um on the row grid), and its width follows from the slice utilization of 52% with the synthesized cell area, the scan swap, an allowance of 12% for repair and the clock tree, and the channel widths. That gives 429.35 x 89.91 um at TRACKER_ENTRIES 32 (432.97 um at 34). The top stacks the four slices on the east edge with channels of 9.93 um (at most 12 um), u_slice0 at the south, and keeps a strip of at least 6.9 um at the east edge for the MAC port wires. The stack then moves west until every M5 supply strap of the top west of it lies at least 3 um from the slices' west edge, because the via stacks from the rails to a nearer strap hem in the slices' west pins. In T17 that is 3.5 um, and the strip is 10.4 um. The keep-out for the process and thermal monitor is the south-west corner, a fifth of the die width by a quarter of its height. The die must be wide enough for the keep-out, a strip of about 20 um for the wires into u_slice0 beside it, the slices and the MAC strip: (433.0 + 6.9 + 19.4) / (1 - 0.2) = 574 um, so the die was 574.24 x 441.72 um at 34 entries and is 569.32 x 437.94 um at 32, with the keep-out 113.9 x 109.5 um. It takes no cells and no signal wires below M6. The top's region west of the slices, about 130 um wide, holds the engine input registers along the west edge above the keep-out, the crossbar beside the slices' west edges, and the two descriptor macros in the north under the post and completion pins, as a facing MY and R0 pair. The wires to u_slice0 run through the strip between the keep-out and the slices, or over the keep-out on M6 and M7.
 
 Pin counts by edge
 ~~~~~~~~~~~~~~~~~~
@@ -133,13 +171,13 @@ top, west    four engines of 381 signals                                 1,524
 top, east    four MAC streams of 291 signals                             1,164
 top, north   clk, rst_n, post (98), completion (34), AXI4-Lite (108),    520
              scan_en, test_mode, scan_in and scan_out (276)
-slice, west  ``in_`` (406 with credits and expected key), ``send_``      676
-             (64), ``done_`` (1), ``cfg_`` (145), clk, rst_n and
-             scan (60)
+slice, west  ``in_`` (406 with credits and expected key), ``send_``      675
+             (64), ``done_`` (1), ``cfg_`` (145), rst_n and scan (60)
+slice, south clk, at mid-length                                          1
 slice, east  ``mac_`` (291)                                              291
 ===========  ==========================================================  =======
 
-The west edge of the top has 331 um above the keep-out, which is 6,900 M4 tracks at 48 nm, so the engine pins take about one track in four on M4 and M6. The west edge of a slice has 89.9 um, or 1,873 M4 tracks, for 676 pins.
+The west edge of the top has 331 um above the keep-out, which is 6,900 M4 tracks at 48 nm, so the engine pins take about one track in four on M4 and M6. The west edge of a slice has 89.9 um, or 1,873 M4 tracks, for 675 pins.
 
 Inside a slice
 ~~~~~~~~~~~~~~
@@ -164,3 +202,5 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit b558331, the state of ``rtl/`` on which both levels were routed and run through sign-off. The last change before the freeze only armed the assertions at the first reset, which the netlist simulations from random states called for. A later change to ``rtl/`` needs a reason from a sign-off report, a review or a failing test, and its run record names that reason. The ECO revision at 909.091 ps leaves the RTL as it is.
+
+The freeze moved to commit c40b043, which sets TRACKER_ENTRIES from 34 to 32. The reason is a review of the plan, which found that no more than 30 entries can be in use at once (section Data path, and the run record Surviving mutants), so the two entries above the planned 32 only added cells, while the whole design lies far above its estimate. The bench, coverage and mutation checks at both levels gave the same results at 32 entries.

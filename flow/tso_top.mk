@@ -166,7 +166,6 @@ top-check-final: $(TOP_DIR)/final.def
 $(TOP_DIR)/%: export MIN_CLOCK_LAYER = M4
 $(TOP_DIR)/%: export HOLD_MARGIN = 10
 $(TOP_DIR)/%: export EARLY_HOLD_REPAIR = 0
-$(TOP_DIR)/%: export FEED_THROUGH_BUFFERS = 0
 # buffers and inverters keep their size through hold repair on the routed database
 $(TOP_DIR)/%: export ECO_KEEP_DRIVERS = 1
 $(TOP_DIR)/%: export FILL_CELLS = $(SLICE_FILL_CELLS)
