@@ -39,7 +39,7 @@ highest routing layer              M7                            M6
 supply pins                        M7 straps                     M6 straps
 =================================  ============================  ================================
 
-The slices sit on the east edge of the top, u_slice0 at the south, in R0, with channels of 9.93 um between them and a 10.4 um strip east of them, which the MAC outputs cross from the slices' pins to the ports with no buffer. The top's pins are placed on M4 on the west and east edges and on M5 on the north edge. The south edge has no pins.
+The slices sit on the east edge of the top, u_slice0 at the south, in R0, with channels of 9.93 um between them and a 10.4 um strip east of them for the MAC port buffers. The top's pins are placed on M4 on the west and east edges and on M5 on the north edge. The south edge has no pins.
 
 ===========  =====  ======================================================================  =======
 Edge         Layer  Ports, in order                                                         Pins

@@ -144,7 +144,7 @@ scan and test_mode     40%     4 ns in test modes  not critical
 
 Every port of either level is registered next to its pin, except the clock, the resets, s_axil_aclken and the scan ports, so the time left inside covers one register's clock-to-output or setup and the wire to the pin.
 
-The slice's pins toward the top's registers take a quarter of the period on the top's side, which covers a register's clock-to-output, the wire and the skew between the two levels' trees. The slice's MAC pins run on to the top's MAC ports, whose budget is 45%, so the slice times them with 55% outside. The top keeps 10% for the wire across the edge strip and the skew between the levels, which is 94 ps at 941 ps and 91 ps at 909 ps. The slice's last driver of each MAC output sits beside its pin, so the top puts no buffer of its own on these feed-throughs. mac_tready is the one MAC pin that enters logic in the slice (the egress count and its clock gates).
+The slice's pins toward the top's registers take a quarter of the period on the top's side, which covers a register's clock-to-output, the wire and the skew between the two levels' trees. The slice's MAC pins run on to the top's MAC ports, whose budget is 45%, so the slice times them with 55% outside. The top keeps 10% for its port buffer, the wire across the edge strip and the skew between the levels, which is 94 ps at 941 ps and 91 ps at 909 ps. mac_tready is the one MAC pin that enters logic in the slice (the egress count and its clock gates).
 
 Cells come from the RVT and LVT libraries. SLVT cells may take at most 25% of each level's standard cells by count (taps and fill excluded) in the base revision, so that the ECO revision stays within 35%.
 
@@ -159,7 +159,7 @@ Floorplan
 
 The block is a rectangle 1.3 times as wide as it is tall. The plan's first estimate was a die of 520 x 400 um with slices of about 380 x 90 um. The floorplan scripts derive both from the synthesized netlists, and the figures below are those of the placed runs S5 and T4 (see the run table).
 
-The slice's height is fixed at 90 um (89.91 um on the row grid), and its width follows from the slice utilization of 52% with the synthesized cell area, the scan swap, an allowance of 12% for repair and the clock tree, and the channel widths. That gives 429.35 x 89.91 um at TRACKER_ENTRIES 32 (432.97 um at 34). The top stacks the four slices on the east edge with channels of 9.93 um (at most 12 um), u_slice0 at the south, and keeps a strip of at least 6.9 um at the east edge for the MAC port wires. The stack then moves west until every M5 supply strap of the top west of it lies at least 3 um from the slices' west edge, because the via stacks from the rails to a nearer strap hem in the slices' west pins. In T17 that is 3.5 um, and the strip is 10.4 um. The keep-out for the process and thermal monitor is the south-west corner, a fifth of the die width by a quarter of its height. The die must be wide enough for the keep-out, a strip of about 20 um for the wires into u_slice0 beside it, the slices and the MAC strip: (433.0 + 6.9 + 19.4) / (1 - 0.2) = 574 um, so the die was 574.24 x 441.72 um at 34 entries and is 569.32 x 437.94 um at 32, with the keep-out 113.9 x 109.5 um. It takes no cells and no signal wires below M6. The top's region west of the slices, about 130 um wide, holds the engine input registers along the west edge above the keep-out, the crossbar beside the slices' west edges, and the two descriptor macros in the north under the post and completion pins, as a facing MY and R0 pair. The wires to u_slice0 run through the strip between the keep-out and the slices, or over the keep-out on M6 and M7.
+The slice's height is fixed at 90 um (89.91 um on the row grid), and its width follows from the slice utilization of 52% with the synthesized cell area, the scan swap, an allowance of 12% for repair and the clock tree, and the channel widths. That gives 429.35 x 89.91 um at TRACKER_ENTRIES 32 (432.97 um at 34). The top stacks the four slices on the east edge with channels of 9.93 um (at most 12 um), u_slice0 at the south, and keeps a strip of at least 6.9 um at the east edge for the MAC port buffers. The stack then moves west until every M5 supply strap of the top west of it lies at least 3 um from the slices' west edge, because the via stacks from the rails to a nearer strap hem in the slices' west pins. In T17 that is 3.5 um, and the strip is 10.4 um. The keep-out for the process and thermal monitor is the south-west corner, a fifth of the die width by a quarter of its height. The die must be wide enough for the keep-out, a strip of about 20 um for the wires into u_slice0 beside it, the slices and the MAC strip: (433.0 + 6.9 + 19.4) / (1 - 0.2) = 574 um, so the die was 574.24 x 441.72 um at 34 entries and is 569.32 x 437.94 um at 32, with the keep-out 113.9 x 109.5 um. It takes no cells and no signal wires below M6. The top's region west of the slices, about 130 um wide, holds the engine input registers along the west edge above the keep-out, the crossbar beside the slices' west edges, and the two descriptor macros in the north under the post and completion pins, as a facing MY and R0 pair. The wires to u_slice0 run through the strip between the keep-out and the slices, or over the keep-out on M6 and M7.
 
 Pin counts by edge
 ~~~~~~~~~~~~~~~~~~
