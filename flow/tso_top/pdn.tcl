@@ -144,6 +144,9 @@ define_pdn_grid -name tables -voltage_domains CORE -macro -cells fakeram7_2048x3
 add_pdn_connect -grid tables -layers {M4 M5}
 
 pdngen
+# the floorplan kept the tables clear of the M5 straps along their pin edges
+source [file join [file dirname [info script]] .. common macro_pin_edges.tcl]
+check_pin_edges {fakeram7_2048x39}
 
 # every added strap, as drawn
 foreach strap $extra_straps {
