@@ -76,9 +76,6 @@ $(SLICE_DIR)/%: export SLICE_UTILIZATION := $(SLICE_UTILIZATION)
 $(SLICE_DIR)/%: export SLICE_CELL_GROWTH := $(SLICE_CELL_GROWTH)
 $(SLICE_DIR)/%: export SLICE_HEIGHT := $(SLICE_HEIGHT)
 $(SLICE_DIR)/%: export SLICE_CORE_MARGIN := $(SLICE_CORE_MARGIN)
-# pitch and first centre of the slice's M5 supply straps, which the floorplan keeps clear of the memories' pin edges
-$(SLICE_DIR)/%: export SLICE_M5_PITCH = 5.4
-$(SLICE_DIR)/%: export SLICE_M5_OFFSET = 0.3
 $(SLICE_DIR)/%: export SLICE_CHANNEL_TRACK_SHARE := $(SLICE_CHANNEL_TRACK_SHARE)
 $(SLICE_DIR)/%: export SLICE_MACRO_HALO := $(SLICE_MACRO_HALO)
 $(SLICE_DIR)/%: export SLICE_WEST_LEAST := $(SLICE_WEST_LEAST)
@@ -101,7 +98,7 @@ $(SLICE_DIR)/synth/synth.v: $(SLICE_RTL) $(SLICE_SDC) constraints/tso_slice/inte
 $(SLICE_DIR)/2_scan.odb: $(SLICE_DIR)/synth/synth.v $(FLOW_SCRIPTS)/scan_swap.tcl $(FLOW_SCRIPTS)/setup.tcl
 	$(call slice_stage,$<,$@,$(FLOW_SCRIPTS)/scan_swap.tcl)
 
-$(SLICE_DIR)/3_floorplan.odb: $(SLICE_DIR)/2_scan.odb $(SLICE_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/macro_pin_edges.tcl
+$(SLICE_DIR)/3_floorplan.odb: $(SLICE_DIR)/2_scan.odb $(SLICE_SCRIPTS)/floorplan.tcl
 	$(call slice_stage,$<,$@,$(SLICE_SCRIPTS)/floorplan.tcl)
 
 $(SLICE_DIR)/4_pdn.odb: $(SLICE_DIR)/3_floorplan.odb $(SLICE_SCRIPTS)/pdn.tcl $(FLOW_SCRIPTS)/macro_pin_edges.tcl

@@ -76,8 +76,7 @@ $(TOP_DIR)/%: export TOP_TABLE_CHANNEL = 10
 $(TOP_DIR)/%: export TOP_MACRO_HALO = 1.0
 $(TOP_DIR)/%: export TOP_GUIDE_STRIP = 15
 $(TOP_DIR)/%: export TOP_GATHER_HEIGHT = 40
-# pitch and first centre of the top's M5 supply straps, which the floorplan keeps clear of the slices' pins and
-# of the tables' pin edges
+# pitch and first centre of the top's M5 supply straps, which the floorplan keeps clear of the slices' pins
 $(TOP_DIR)/%: export TOP_M5_PITCH = 5.4
 $(TOP_DIR)/%: export TOP_M5_OFFSET = 0.3
 $(TOP_DIR)/%: export TOP_PIN_CLEARANCE = 3.0
@@ -103,7 +102,7 @@ $(TOP_DIR)/synth/synth.v: $(TOP_RTL) $(TOP_SDC) constraints/tso_top/interface.sd
 $(TOP_DIR)/2_scan.odb: $(TOP_DIR)/synth/synth.v $(FLOW_SCRIPTS)/scan_swap.tcl $(FLOW_SCRIPTS)/setup.tcl $(SLICE_LEF) $(call slice_view,fast)
 	$(call top_stage,$<,$@,$(FLOW_SCRIPTS)/scan_swap.tcl)
 
-$(TOP_DIR)/3_floorplan.odb: $(TOP_DIR)/2_scan.odb $(TOP_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/macro_pin_edges.tcl
+$(TOP_DIR)/3_floorplan.odb: $(TOP_DIR)/2_scan.odb $(TOP_SCRIPTS)/floorplan.tcl
 	$(call top_stage,$<,$@,$(TOP_SCRIPTS)/floorplan.tcl)
 
 $(TOP_DIR)/4_pdn.odb: $(TOP_DIR)/3_floorplan.odb $(TOP_SCRIPTS)/pdn.tcl $(FLOW_SCRIPTS)/macro_pin_edges.tcl

@@ -205,11 +205,6 @@ foreach {west east} $state {
     place_macro -macro_name [$east getName] -location [list [expr {$x + $state_width + $state_channel}] $y] -orientation R0
     set y [expr {$y - $state_height}]
 }
-# Each memory moves towards its channel until no M5 supply strap crosses it just inside its pin edge,
-# where the strap's via to the memory's supply pins would stand too near the wires to its signal pins.
-source [file join [file dirname [info script]] .. common macro_pin_edges.tcl]
-clear_pin_edges {fakeram7_64x256 fakeregfile_128x64} \
-    [m5_strap_centres $::env(SLICE_M5_PITCH) $::env(SLICE_M5_OFFSET) 0.12 0.072]
 foreach inst [concat $payload $state] {
     $inst setPlacementStatus FIRM
 }

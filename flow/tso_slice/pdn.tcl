@@ -11,9 +11,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-set m5 [list width 0.12 spacing 0.072 pitch $::env(SLICE_M5_PITCH) offset $::env(SLICE_M5_OFFSET)]
-add_pdn_stripe -grid core -layer M5 -width [dict get $m5 width] -spacing [dict get $m5 spacing] \
-    -pitch [dict get $m5 pitch] -offset [dict get $m5 offset]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -24,7 +22,9 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -default -orient {R0 M
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
-# the floorplan kept the memories clear of the M5 straps along their pin edges
+
+# no supply via beside the memories' signal pins
 source [file join [file dirname [info script]] .. common macro_pin_edges.tcl]
+clear_pin_edges {fakeram7_64x256 fakeregfile_128x64}
 check_pin_edges {fakeram7_64x256 fakeregfile_128x64}
 save_stage

@@ -131,10 +131,6 @@ place_macro -macro_name [lindex $tables 0] -orientation MY -exact \
     -location [list [snap [expr {$table_center - $table_gap - $table_width}] $macro_x_grid] $table_y]
 place_macro -macro_name [lindex $tables 1] -orientation R0 -exact \
     -location [list [snap [expr {$table_center + $table_gap}] $macro_x_grid] $table_y]
-# Each table moves towards the channel until no M5 supply strap crosses it just inside its pin edge,
-# where the strap's via to the table's supply pins would stand too near the wires to its signal pins.
-source [file join [file dirname [info script]] .. common macro_pin_edges.tcl]
-clear_pin_edges {fakeram7_2048x39} [m5_strap_centres $::env(TOP_M5_PITCH) $::env(TOP_M5_OFFSET) 0.12 0.072]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         $inst setPlacementStatus FIRM

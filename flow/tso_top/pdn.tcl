@@ -144,8 +144,10 @@ define_pdn_grid -name tables -voltage_domains CORE -macro -cells fakeram7_2048x3
 add_pdn_connect -grid tables -layers {M4 M5}
 
 pdngen
-# the floorplan kept the tables clear of the M5 straps along their pin edges
+
+# no supply via beside the memories' signal pins
 source [file join [file dirname [info script]] .. common macro_pin_edges.tcl]
+clear_pin_edges {fakeram7_2048x39}
 check_pin_edges {fakeram7_2048x39}
 
 # every added strap, as drawn
