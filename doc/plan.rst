@@ -22,21 +22,21 @@ tso_slice  4 (u_slice0 to u_slice3)   ingress, reorder tracker, payload buffer, 
 
 That is about 124,000 placed cells and 50 macros. The tracker size TRACKER_ENTRIES (32 planned, 16 to 48 accepted) is the sizing parameter, in the package tso_pkg. It is set to 32, the planned size. No more than 30 entries can be in use at once (run record Surviving mutants), so entries above 32 would only add cells.
 
-The routed levels place more cells than that estimate. In the layouts S11 and T17 (``scripts/cell_breakdown.py`` on their final DEFs and synthesized netlists) they come from these sources:
+The routed levels place more cells than that estimate. In the layouts S12 and T18 (``scripts/cell_breakdown.py`` on their final DEFs and synthesized netlists) they come from these sources:
 
 =====================  =============  =============
 Source                 tso_slice      tso_top own
 =====================  =============  =============
-synthesis, placed      25,413         31,498
-clock tree             439            711
-port buffers           563            1,402
-hold buffers           694            4,245
-other repair           5,392          7,273
-standard cells         32,501         45,129
+synthesis, placed      25,413         31,644
+clock tree             439            493
+port buffers           563            2,757
+hold buffers           694            4,162
+other repair           5,392          6,965
+standard cells         32,501         46,021
 taps                   4,817          12,868
 =====================  =============  =============
 
-The whole design therefore places 175,133 standard cells besides 32,136 taps. The top's own synthesized netlist (32,345 cells) is twice the planned 16,000, because the engine skid buffers, the crossbar's per-slice registers and the descriptor valid bits alone are about 7,000 flip-flops. Most of the other repair at both levels comes from the repair passes of timing-driven global placement, which are kept, and from setup repair at placement. The hold buffers of the top are mostly on the engine inputs, whose minimum input delay of 0 counts from the reference register's early arrival while the capturing register takes its late one (run record Clock structure and added cells).
+The whole design therefore places 176,025 standard cells besides 32,136 taps. The top's own synthesized netlist (32,345 cells) is twice the planned 16,000, because the engine skid buffers, the crossbar's per-slice registers and the descriptor valid bits alone are about 7,000 flip-flops. Most of the other repair at both levels comes from the repair passes of timing-driven global placement, which are kept, and from setup repair at placement. The hold buffers of the top are mostly on the engine inputs, whose minimum input delay of 0 counts from the reference register's early arrival while the capturing register takes its late one (run record Clock structure and added cells).
 
 Data path
 ---------
@@ -159,23 +159,23 @@ Floorplan
 
 The block is a rectangle 1.3 times as wide as it is tall. The plan's first estimate was a die of 520 x 400 um with slices of about 380 x 90 um. The floorplan scripts derive both from the synthesized netlists, and the figures below are those of the placed runs S5 and T4 (see the run table).
 
-The slice's height is fixed at 90 um (89.91 um on the row grid), and its width follows from the slice utilization of 52% with the synthesized cell area, the scan swap, an allowance of 12% for repair and the clock tree, and the channel widths. That gives 429.35 x 89.91 um at TRACKER_ENTRIES 32 (432.97 um at 34). The top stacks the four slices on the east edge with channels of 9.93 um (at most 12 um), u_slice0 at the south, and keeps a strip of at least 6.9 um at the east edge for the MAC port buffers. The stack then moves west until every M5 supply strap of the top west of it lies at least 3 um from the slices' west edge, because the via stacks from the rails to a nearer strap hem in the slices' west pins. In T17 that is 3.5 um, and the strip is 10.4 um. The keep-out for the process and thermal monitor is the south-west corner, a fifth of the die width by a quarter of its height. The die must be wide enough for the keep-out, a strip of about 20 um for the wires into u_slice0 beside it, the slices and the MAC strip: (433.0 + 6.9 + 19.4) / (1 - 0.2) = 574 um, so the die was 574.24 x 441.72 um at 34 entries and is 569.32 x 437.94 um at 32, with the keep-out 113.9 x 109.5 um. It takes no cells and no signal wires below M6. The top's region west of the slices, about 130 um wide, holds the engine input registers along the west edge above the keep-out, the crossbar beside the slices' west edges, and the two descriptor macros in the north under the post and completion pins, as a facing MY and R0 pair. The wires to u_slice0 run through the strip between the keep-out and the slices, or over the keep-out on M6 and M7.
+The slice's height is fixed at 90 um (89.91 um on the row grid), and its width follows from the slice utilization of 52% with the synthesized cell area, the scan swap, an allowance of 12% for repair and the clock tree, and the channel widths. That gives 429.35 x 89.91 um at TRACKER_ENTRIES 32 (432.97 um at 34). The top stacks the four slices on the east edge with channels of 9.93 um (at most 12 um), u_slice0 at the south, and keeps a strip of at least 6.9 um at the east edge for the MAC port buffers. The stack then moves west until every M5 supply strap of the top west of it lies at least 3 um from the slices' west edge, because the via stacks from the rails to a nearer strap hem in the slices' west pins. In T17 and T18 that is 3.5 um, and the strip is 10.4 um. The keep-out for the process and thermal monitor is the south-west corner, a fifth of the die width by a quarter of its height. The die must be wide enough for the keep-out, a strip of about 20 um for the wires into u_slice0 beside it, the slices and the MAC strip: (433.0 + 6.9 + 19.4) / (1 - 0.2) = 574 um, so the die was 574.24 x 441.72 um at 34 entries and is 569.32 x 437.94 um at 32, with the keep-out 113.9 x 109.5 um. It takes no cells and no signal wires below M6. The top's region west of the slices, about 130 um wide, holds the engine input registers along the west edge above the keep-out, the crossbar beside the slices' west edges, and the two descriptor macros in the north under the post and completion pins, as a facing MY and R0 pair. The wires to u_slice0 run through the strip between the keep-out and the slices, or over the keep-out on M6 and M7.
 
 Pin counts by edge
 ~~~~~~~~~~~~~~~~~~
 
-===========  ==========================================================  =======
-Edge         Ports                                                       Pins
-===========  ==========================================================  =======
-top, west    four engines of 381 signals                                 1,524
-top, east    four MAC streams of 291 signals                             1,164
-top, north   clk, rst_n, post (98), completion (34), AXI4-Lite (108),    520
-             scan_en, test_mode, scan_in and scan_out (276)
-slice, west  ``in_`` (406 with credits and expected key), ``send_``      675
-             (64), ``done_`` (1), ``cfg_`` (145), rst_n and scan (60)
-slice, south clk, at mid-length                                          1
-slice, east  ``mac_`` (291)                                              291
-===========  ==========================================================  =======
+============  ==========================================================  =======
+Edge          Ports                                                       Pins
+============  ==========================================================  =======
+top, west     four engines of 381 signals                                 1,524
+top, east     four MAC streams of 291 signals                             1,164
+top, north    clk, rst_n, post (98), completion (34), AXI4-Lite (108),    520
+              scan_en, test_mode, scan_in and scan_out (276)
+slice, west   ``in_`` (406 with credits and expected key), ``send_``      675
+              (64), ``done_`` (1), ``cfg_`` (145), rst_n and scan (60)
+slice, south  clk, at mid-length                                            1
+slice, east   ``mac_`` (291)                                              291
+============  ==========================================================  =======
 
 The west edge of the top has 331 um above the keep-out, which is 6,900 M4 tracks at 48 nm, so the engine pins take about one track in four on M4 and M6. The west edge of a slice has 89.9 um, or 1,873 M4 tracks, for 675 pins.
 
@@ -191,7 +191,7 @@ Power
 
 Both levels have VDD and VSS only. The slice grid ends in M6 straps, which are its power pins, and the top joins them from M7 straps, which feed the top from the chip above. The static drop limit of 3% per rail (18.9 mV at 0.63 V) is shared as 2% in the slice and 1% in the top, because the two drops add. The drop assumes 2.5 mW for each 64x256 macro, 1.2 mW for each 128x64 macro and 1.5 mW for each 2048x39 macro.
 
-Both grids have M1 and M2 rails, and M5 and M6 straps at 5.4 um pitch (0.12 and 0.288 um wide). The top adds M7 straps of 0.544 um at 10.8 um pitch across the whole die, which are its supply pins, and an M7 pair that straddles the slices' vertical centre line, where the sign-off analysis places each slice's current on its M6 pins. Row ends beside the descriptor tables, the keep-out and the MAC strip that lie more than 3 um from an M5 strap of a net get a strap of that net just inside them.
+Both grids have M1 and M2 rails, and M5 and M6 straps at 5.4 um pitch (0.12 and 0.288 um wide). The top adds M7 straps of 0.544 um at 10.8 um pitch across the whole die, which are its supply pins, and an M7 pair that straddles the slices' vertical centre line, where the sign-off analysis places each slice's current on its M6 pins. Row ends beside the descriptor tables, the keep-out and the MAC strip that lie more than 3 um from an M5 strap of a net get a strap of that net just inside them. The M5 straps meet the memories' M4 supply pins with vias, except within 0.25 um of the edge that holds a memory's signal pins, where a via's pad would stand closer than the 40 nm end-to-end spacing of M4 to the wires that end at those pins.
 
 Scan and test
 -------------

@@ -72,11 +72,38 @@ Rebuilt logic replaces synthesized gates, so part of these cells stand in for ce
 
 Of the top's 9,169 hold cells in T16, 87% were on paths from input ports (7,421 at the engine input registers' data pins), and 8% on scan links. The minimum input delay of 0 counts from the reference register's early arrival, while the capturing register takes its late arrival, and the clock paths share no reconvergence credit, so every input bit needs about 35 ps more than the port buffer and its wire give at FF. The 2,741 port buffers are one for each port that kept the buffer that placement put there, 1,160 of them on MAC outputs six um from their slice pins.
 
+Spacing faults at the memories' pin edges
+-----------------------------------------
+
+The whole sign-off run at commit 8635cc9 (``make signoff SIGNOFF_FLAGS=--record``, layouts S11, T17, SE4 and TE6) passed tso_slice and tso_slice_eco and failed tso_top and tso_top_eco on two checks. The electrical check found 1,029 MAC ports without a port buffer, because T17 had its MAC feed-through buffers removed, and that removal was dropped again. The drc check found 24 markers of one rule in both top runs:
+
+.. code-block:: text
+
+   rule/M4.S.2  24 of 'Min. horizontal spacing between M4 : 40nm' at (530.53, 169.54) in tso_top,
+                (530.49, 169.54) in tso_top, (530.49, 176.45) in tso_top and 21 more
+
+All 24 lie inside the slices u_slice1 and u_slice3, at 400.9 um from the slice's west edge. In the merged GDS a signal wire ends at 530.491 um and the M4 pad of a ``VIA45_1_2_58_58`` begins at 530.528 um, 37 nm apart. The wire runs to a pin of the state macro ``g_bank[1]`` or ``g_bank[3]``, which stand at R0 with their pins on the west edge. The via joins the slice's VSS strap on M5, whose centre lies 0.113 um inside that edge, to the memory's M4 supply pins. The router holds no such end-to-end rule. The slice's own runs judge 78 of its 387 windows and had missed these places, whereas the top's runs judged 502 of 2,508 windows.
+
+Of the 14 memories at both levels only these two had an M5 strap within 0.25 um inside the pin edge. The next nearest lay 0.505 um inside.
+
+================================================  =======================================================
+Attempt                                           Result
+================================================  =======================================================
+move the memory 0.162 um (three sites) west       pins half an M3 pitch off their tracks: detailed
+                                                  routing left 724 violations at them
+move the memory 0.432 um (whole site and track    placement changed throughout the slice, and 177
+pitches) west                                     violations were left in a payload channel
+take out the supply vias within 0.25 um of the    placement equal to S11's (the placed DEF's components
+pin edge after the grid is built                  are identical), routed with no violations
+================================================  =======================================================
+
+The third was kept (``flow/common/macro_pin_edges.tcl``). It takes out 44 vias at each of the two macros, and their VSS pins keep the vias of the strap 5.513 um inside. The power grid stage at both levels then fails if any via onto a memory's M4 pins lies within 0.25 um of its pin edge. On S11's grid that check failed as it must, with 88 vias.
+
 Not done
 --------
 
-- The top's tree latency stays about 600 ps at SS, and its skew figure (the builder's summary line) stays about 310 ps, because it counts the slices' pins without their insertion delay.
-- The MAC output buffers were not removed: the plan's strip and 10% budget at the MAC ports rest on them.
+- The top's tree latency stays about 600 ps at SS, and its skew figure (the builder's summary line) stays above 300 ps, because it counts the slices' pins without their insertion delay. In T18 it reads 252.0 to 609.1 ps and 357.1 ps, and the top's registers lie 168.5 ps apart.
+- The MAC output buffers stay. T17 left out the 1,272 buffers on the MAC feed-throughs, and its sign-off run failed the port buffer rule at 1,029 MAC ports, so T18 has them again. The plan's strip and 10% budget at the MAC ports rest on them too.
 - Scan chains are stitched by place and not by clock leaf, which leaves about 370 hold cells a slice and 460 at the top on scan links.
 - The timing-driven placement's kept repair passes were left as they are. Without them the placed slice had 969 cells fewer, but global routing then failed on congestion.
 

@@ -402,3 +402,87 @@ Every run that reached a saved stage and decided something is listed here, newes
      - 7,112
      - 67.5%
      - :doc:`whole_signoff`
+   * - S11
+     - tso_slice
+     - TRACKER_ENTRIES 32 (commit c40b043); clock pin at mid-length of the south edge
+     - GDS; whole sign-off at commit 8635cc9: PASS, 28 checks
+     - +58.0
+     - 0
+     - +7.7
+     - none
+     - 0
+     - 5,937
+     - 52.4%
+     - :doc:`clock_structure`
+   * - SE4
+     - tso_slice
+     - ECO revision at 909.091 ps on S11, aiming at +20 ps
+     - GDS; whole sign-off at commit 8635cc9: PASS, 29 checks
+     - +45.5
+     - 0
+     - +7.7
+     - none
+     - 0
+     - 5,938
+     - 52.4%
+     - :doc:`clock_structure`
+   * - T17
+     - tso_top
+     - as S11; clock port over the slices' pins, 100 ps register skew bound, hold repaired on extracted wires only, MAC feed-through buffers removed
+     - GDS; whole sign-off at commit 8635cc9: FAIL, electrical (1,029 MAC ports without buffer) and drc (24 M4.S.2 markers inside the slices)
+     - +35.1
+     - 0
+     - +2.7
+     - none
+     - 24
+     - 6,748
+     - 68.1%
+     - :doc:`clock_structure`
+   * - TE6
+     - tso_top
+     - ECO revision at 909.091 ps on T17 with the views of SE4
+     - GDS; whole sign-off at commit 8635cc9: FAIL, as T17
+     - +44.4
+     - 0
+     - +8.7
+     - none
+     - 24
+     - 6,758
+     - 68.1%
+     - :doc:`clock_structure`
+   * - S12
+     - tso_slice
+     - as S11; no supply via within 0.25 um of a memory's pin edge
+     - GDS; whole sign-off (``--record``): PASS, 28 checks
+     - +58.0
+     - 0
+     - +7.7
+     - none
+     - 0
+     - 5,937
+     - 52.4%
+     - :doc:`whole_signoff`
+   * - SE5
+     - tso_slice
+     - ECO revision at 909.091 ps on S12
+     - GDS; whole sign-off (``--record``): PASS, 29 checks
+     - +45.5
+     - 0
+     - +7.7
+     - none
+     - 0
+     - 5,938
+     - 52.4%
+     - :doc:`whole_signoff`
+   * - T18
+     - tso_top
+     - as T17 with the MAC feed-through buffers, on the views of S12
+     - GDS; whole sign-off (``--record``): PASS, 29 checks
+     - +32.1
+     - 0
+     - +5.6
+     - none
+     - 0
+     - 6,853
+     - 68.1%
+     - :doc:`whole_signoff`

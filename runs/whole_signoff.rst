@@ -1,7 +1,7 @@
 Whole sign-off runs of both revisions
 =====================================
 
-This record holds the whole runs of the sign-off command on the final layouts of both revisions: S9 and T14 at 941.176 ps, SE2 and TE4 at 909.091 ps, then, once the fill had become decap cells, S10 and T16 at 941.176 ps and SE3 and TE5 at 909.091 ps, and the project's own checks on them. All were built from committed files in empty build folders.
+This record holds the whole runs of the sign-off command on the final layouts of both revisions: S9 and T14 at 941.176 ps, SE2 and TE4 at 909.091 ps, then, once the fill had become decap cells, S10 and T16 at 941.176 ps and SE3 and TE5 at 909.091 ps, then those of release 1.1, S12 and T18 at 941.176 ps and SE5 and TE7 at 909.091 ps, and the project's own checks on them. All were built from committed files in empty build folders.
 
 Runs in an earlier build folder (commit 0a29736)
 ------------------------------------------------
@@ -156,6 +156,44 @@ router, DRC violations         0, 0                        0, 0                 
 =============================  ==========================  ==========================  ==========================  ==========================
 
 The boundary comparison of T16's 40 worst paths into and out of the slices gave flat minus hierarchical -15.7 ps on average, -40.0 ps at the least and +4.1 ps at the most. Global routing left no gcell edge short of free tracks at either level. Placed standard cells: 34,721 in the slice and 51,755 in the top (190,639 in the whole design) besides 4,817 and 13,058 taps.
+
+Release 1.1 record run
+----------------------
+
+A clone of commit 72ac8fc was made in a new, empty build folder, and ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran in it as one command on eight cores from 15:27, with no other heavy job on the machine. It rebuilt both levels from the RTL to GDS in 13 minutes and renewed all four configurations' rows of ``runs/signoff.csv``, which the release run compares with. Two earlier attempts at the same command were stopped in the slice's detailed routing by the first fix of the spacing faults (run record Clock structure and added cells, section Spacing faults at the memories' pin edges). A trial of ``--release --record`` together stopped at once with ``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``, so the record and the release need two runs.
+
+=====================  ==========  ===========================
+Configuration          Layout      Verdict
+=====================  ==========  ===========================
+tso_slice              S12         SIGNOFF PASS, 28 checks
+tso_slice_eco          SE5         SIGNOFF PASS, 29 checks
+tso_top                T18         SIGNOFF PASS, 29 checks
+tso_top_eco            TE7         SIGNOFF PASS, 30 checks
+=====================  ==========  ===========================
+
+The record check is not applicable in a run that writes the record. The slices' figures equal those of S11 and SE4 in the run at commit 8635cc9, because taking out the vias at the memories' pin edges left the placement as it was. All 26 steps of ``build/signoff/summary.txt`` passed, each project check with its bad input, and the command ended at 18:26, after 2 h 59 min. Flat timing of TE7 with four copies of SE5 gave setup +31.4 ps at func SS and hold +7.6 ps at func FF.
+
+Figures of the record run, per mode and corner (slack in ps; flat timing is the top with four copies of its revision's slice):
+
+=============================  ==========================  ==========================  ==========================  ==========================
+Figure                         tso_slice (S12)             tso_top (T18)               tso_slice_eco (SE5)         tso_top_eco (TE7)
+=============================  ==========================  ==========================  ==========================  ==========================
+period                         941.176                     941.176                     909.091                     909.091
+setup func SS / TT / FF        +58.0 / +160.5 / +206.6     +32.1 / +181.0 / +238.4     +45.5 / +145.7 / +192.0     +46.5 / +164.9 / +215.5
+setup shift, capture SS        +4,140.1                    +4,604.9                    +4,140.7                    +4,605.4
+hold func SS / TT / FF         +9.0 / +9.3 / +7.7          +19.5 / +11.8 / +6.5        +9.5 / +9.0 / +7.7          +23.6 / +18.3 / +9.9
+hold shift, capture SS/TT/FF   +9.0 / +9.3 / +7.7          +19.4 / +12.0 / +5.6        +9.5 / +9.0 / +7.7          +23.6 / +18.3 / +5.6
+flat setup SS, hold FF         not applicable              +32.9, +6.4                 not applicable              +31.4, +7.6
+clock slew TT                  28.8                        48.6                        28.8                        48.6
+power (mW)                     94.7                        422.3 in all                97.1                        433.4 in all
+clock network power (mW)       5.42                        6.23                        5.61                        6.45
+static IR drop, worse rail     1.12%                       0.70%                       1.16%                       0.73%
+bench a slice                  272.0 Gb/s, 7 cycles        272.0 Gb/s, 7 cycles        281.6 Gb/s, 7 cycles        281.6 Gb/s, 7 cycles
+instances changed, SLVT        none, 0%                    none, 0%                    259 (0.69%), 0.8%           246 (0.42%), 0.3%
+router, DRC violations         0, 0                        0, 0                        0, 0                        0, 0
+=============================  ==========================  ==========================  ==========================  ==========================
+
+The worst setup path of T18 runs from ``u_slice0/cfg_rdata[5]`` to ``u_state_bridge.read_data[5]``, and its worst hold path at FF in func from ``u_send_table.send_tag[12]`` to ``u_completion.items[0][93]``. The boundary comparison of T18's 40 worst paths into and out of the slices gave flat minus hierarchical -15.8 ps on average, -37.7 ps at the least and +3.8 ps at the most. Placed standard cells: 32,501 in the slice and 46,021 in the top (176,025 in the whole design) besides 4,817 and 12,868 taps. The used memory peaked at 30,072 MB (``free -m`` every 10 seconds), early in the top's run.
 
 Not run
 -------
