@@ -486,3 +486,15 @@ Every run that reached a saved stage and decided something is listed here, newes
      - 6,853
      - 68.1%
      - :doc:`whole_signoff`
+   * - TE7
+     - tso_top
+     - ECO revision at 909.091 ps on T18 with the views of SE5: 126 SLVT swaps, 107 added cells
+     - GDS; whole sign-off (``--record``): PASS, 30 checks
+     - +46.5
+     - 0
+     - +5.6
+     - none
+     - 0
+     - 6,861
+     - 68.1%
+     - :doc:`whole_signoff`

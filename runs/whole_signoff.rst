@@ -195,6 +195,22 @@ router, DRC violations         0, 0                        0, 0                 
 
 The worst setup path of T18 runs from ``u_slice0/cfg_rdata[5]`` to ``u_state_bridge.read_data[5]``, and its worst hold path at FF in func from ``u_send_table.send_tag[12]`` to ``u_completion.items[0][93]``. The boundary comparison of T18's 40 worst paths into and out of the slices gave flat minus hierarchical -15.8 ps on average, -37.7 ps at the least and +3.8 ps at the most. Placed standard cells: 32,501 in the slice and 46,021 in the top (176,025 in the whole design) besides 4,817 and 12,868 taps. The used memory peaked at 30,072 MB (``free -m`` every 10 seconds), early in the top's run.
 
+Release 1.1
+-----------
+
+A clone of commit 3dacebc, which adds the record of the run above to the same design and flow, was made in a new, empty build folder, and ``make signoff SIGNOFF_FLAGS=--release`` ran in it as one command on eight cores, from 18:52 to 21:49 (2 h 57 min). It rebuilt both levels from the RTL to GDS in 13 minutes, ran the ECO rounds beside the first run, and ran ``signoff run --release`` on each configuration under the lock: tso_slice (23 min), tso_slice_eco (24 min), tso_top (55 min) and tso_top_eco (the rest). A CI run (``.ci/run`` on a clean clone of 3dacebc with an empty HOME) went beside the slices' runs and passed in 23 minutes.
+
+=====================  ==========  ===========================  ======================================
+Configuration          Layout      Verdict                      Record check
+=====================  ==========  ===========================  ======================================
+tso_slice              S12         SIGNOFF PASS, 29 checks      16 of 16 figures within 2%
+tso_slice_eco          SE5         SIGNOFF PASS, 30 checks      16 of 16 figures within 2%
+tso_top                T18         SIGNOFF PASS, 30 checks      17 of 17 figures within 2%
+tso_top_eco            TE7         SIGNOFF PASS, 31 checks      17 of 17 figures within 2%
+=====================  ==========  ===========================  ======================================
+
+All 26 steps of ``build/signoff/summary.txt`` passed (``runs/signoff/release_summary.txt``). The figures are those of the record run above.
+
 Not run
 -------
 
