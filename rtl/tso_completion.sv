@@ -12,7 +12,8 @@ module tso_completion
   input  logic                          m_cpl_ready,
   output logic [CPL_W-1:0]              m_cpl_data,
   output logic                          clear_valid,
-  output logic [SEND_W-1:0]             clear_send
+  output logic [SEND_W-1:0]             clear_send,
+  output logic [PORTS-1:0]              taken
 );
 
   // sends handed to a slice and not yet completed: prefetch slot, current send and those in its egress
@@ -161,6 +162,17 @@ module tso_completion
 
   always_ff @(posedge clk) begin
     clear_send <= m_cpl_data[CPL_SEND_LSB +: SEND_W];
+  end
+
+  // each slice learns of its completions, to stop dropping copies of those sends
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken <= '0;
+    end else begin
+      for (int port = 0; port < PORTS; port++) begin
+        taken[port] <= take && m_cpl_data[CPL_PORT_LSB +: PORT_W] == PORT_W'(port);
+      end
+    end
   end
 
 endmodule

@@ -72,6 +72,11 @@ package tso_pkg;
   localparam int TRACKER_ENTRIES = 32;
   localparam int TRACKER_ID_W = $clog2(TRACKER_ENTRIES);
 
+  // sends of a port released in full and waiting for their completion: four in the top's completion
+  // queue, two in its output stages and the completions on their way back to the slice
+  localparam int RETIRED_SENDS = 8;
+  localparam int RETIRED_POINTER_W = $clog2(RETIRED_SENDS);
+
   // credits returned by a slice in one cycle
   localparam int CREDIT_ENTRIES_W = 2;
   localparam int CREDIT_STRIPES_W = 5;

@@ -10,6 +10,7 @@ module tso_read_engine
   input  logic [BEAT_INDEX_W-1:0]    start_last_index,
   input  logic                       start_ready,
   output logic                       release_segment,
+  output logic                       reader_active,
 
   output logic [TRACKER_ENTRIES-1:0] read_select,
   input  logic [BEAT_INDEX_W-1:0]    read_last_index,
@@ -205,6 +206,7 @@ module tso_read_engine
   end
 
   assign chain_free = issue && last;
+  assign reader_active = active;
   assign chain_first = active ? reader_first : start_stripe;
   assign chain_last = stripe;
 

@@ -22,6 +22,7 @@ module tso_reorder
   input  logic [COUNT_W-1:0]          send_count,
   input  logic                        send_seq_load,
   input  logic [SEQ_W-1:0]            send_seq,
+  input  logic                        done_taken,
 
   output logic [EVENT_W-1:0]          cfg_event,
 
@@ -67,6 +68,7 @@ module tso_reorder
   // ingress to tracker and allocator
   logic [SEND_W-1:0]          head_send;
   logic [INDEX_W-1:0]         head_index;
+  logic                       head_retired;
   logic                       duplicate;
   logic [TRACKER_ID_W-1:0]    free_entry;
   logic                       fill;
@@ -80,13 +82,20 @@ module tso_reorder
   logic [BEAT_INDEX_W-1:0]    bound_index;
   logic                       keep_write;
   logic [KEEP_INDEX_W-1:0]    last_byte;
+  logic [STRIPE_W-1:0]        last_stripe;
   logic [STRIPE_W-1:0]        next_stripe;
   logic                       take;
   logic                       link_write;
   logic [STRIPE_W-1:0]        link_from;
   logic [STRIPE_W-1:0]        link_to;
+  logic                       head;
   logic                       drop;
   logic [STRIPE_NEED_W-1:0]   drop_credit;
+  logic                       scrub;
+  logic                       reader_active;
+  logic [STRIPE_NEED_W-1:0]   scrub_credit;
+  logic [STRIPE_W-1:0]        scrub_first;
+  logic [STRIPE_W-1:0]        scrub_last;
 
   // write stream
   logic                       beat_valid;
@@ -144,6 +153,9 @@ module tso_reorder
     .in_expect_valid   (in_expect_valid),
     .in_expect_send    (in_expect_send),
     .in_expect_index   (in_expect_index),
+    .done_taken        (done_taken),
+    .head_send         (head_send),
+    .head_retired      (head_retired),
     .release_segment   (release_segment),
     .advance           (advance),
     .current_valid     (current_valid),
@@ -179,6 +191,7 @@ module tso_reorder
     .prefetch_count (prefetch_count),
     .head_send      (head_send),
     .head_index     (head_index),
+    .head_retired   (head_retired),
     .duplicate      (duplicate),
     .free_entry     (free_entry),
     .fill           (fill),
@@ -192,6 +205,7 @@ module tso_reorder
     .bound_index    (bound_index),
     .keep_write     (keep_write),
     .last_byte      (last_byte),
+    .last_stripe    (last_stripe),
     .next_stripe    (next_stripe),
     .take           (take),
     .link_write     (link_write),
@@ -204,8 +218,10 @@ module tso_reorder
     .beat_entry     (beat_entry),
     .beat_head      (beat_head),
     .beat_end       (beat_end),
+    .head           (head),
     .drop           (drop),
     .drop_credit    (drop_credit),
+    .scrub          (scrub),
     .cfg_event      (cfg_event)
   );
 
@@ -227,6 +243,7 @@ module tso_reorder
     .bound_index      (bound_index),
     .keep_write       (keep_write),
     .last_byte        (last_byte),
+    .last_stripe      (last_stripe),
     .written_valid    (written_valid),
     .written_entry    (written_entry),
     .written_head     (written_head),
@@ -239,6 +256,15 @@ module tso_reorder
     .successor_index  (successor_index),
     .advance          (advance),
     .release_match    (release_segment),
+    .prefetch_valid   (prefetch_valid),
+    .prefetch_send    (prefetch_send),
+    .prefetch_count   (prefetch_count),
+    .head             (head),
+    .reader_active    (reader_active),
+    .scrub            (scrub),
+    .scrub_credit     (scrub_credit),
+    .scrub_first      (scrub_first),
+    .scrub_last       (scrub_last),
     .match            (match),
     .start_number     (start_number),
     .start_stripe     (start_stripe),
@@ -267,7 +293,10 @@ module tso_reorder
     .follow_to     (follow_to),
     .release_valid (chain_free),
     .release_first (chain_first),
-    .release_last  (chain_last)
+    .release_last  (chain_last),
+    .scrub_valid   (scrub),
+    .scrub_first   (scrub_first),
+    .scrub_last    (scrub_last)
   );
 
   tso_payload_buffer u_payload_buffer (
@@ -305,6 +334,7 @@ module tso_reorder
     .start_last_index  (start_last_index),
     .start_ready       (start_ready),
     .release_segment   (release_segment),
+    .reader_active     (reader_active),
     .read_select       (read_select),
     .read_last_index   (read_last_index),
     .read_complete     (read_complete),
@@ -359,8 +389,9 @@ module tso_reorder
       in_credit_entries <= '0;
       in_credit_stripes <= '0;
     end else begin
-      in_credit_entries <= CREDIT_ENTRIES_W'(drop) + CREDIT_ENTRIES_W'(retire);
-      in_credit_stripes <= (drop ? CREDIT_STRIPES_W'(drop_credit) : '0) + (retire ? CREDIT_STRIPES_W'(retire_credit) : '0);
+      in_credit_entries <= CREDIT_ENTRIES_W'(drop) + CREDIT_ENTRIES_W'(retire) + CREDIT_ENTRIES_W'(scrub);
+      in_credit_stripes <= (drop ? CREDIT_STRIPES_W'(drop_credit) : '0) + (retire ? CREDIT_STRIPES_W'(retire_credit) : '0)
+        + (scrub ? CREDIT_STRIPES_W'(scrub_credit) : '0);
     end
   end
 

@@ -16,6 +16,10 @@ module tso_send_slots
   output logic [SEND_W-1:0]  in_expect_send,
   output logic [INDEX_W-1:0] in_expect_index,
 
+  input  logic               done_taken,
+  input  logic [SEND_W-1:0]  head_send,
+  output logic               head_retired,
+
   input  logic               release_segment,
   output logic               advance,
 
@@ -60,6 +64,14 @@ module tso_send_slots
   logic               current_valid_next;
   logic [SEND_W-1:0]  current_send_next;
   logic [INDEX_W-1:0] expected_index_next;
+
+  logic                       taken_seen;
+  logic                       retire_push;
+  logic [SEND_W-1:0]          retired_send [RETIRED_SENDS];
+  logic [RETIRED_SENDS-1:0]   retired_valid;
+  logic [RETIRED_SENDS-1:0]   retired_hit;
+  logic [RETIRED_POINTER_W-1:0] retired_write;
+  logic [RETIRED_POINTER_W-1:0] retired_read;
 
   // pin registers
   always_ff @(posedge clk) begin
@@ -175,6 +187,56 @@ module tso_send_slots
   assign release_seq = current_seq;
   assign release_send_last = !more_segments;
 
+  // sends released in full and not yet completed
+  // A send leaves the current slot when its last segment is released, and its id stays busy until the
+  // top has transferred its completion. A head for such a send can only be a copy, so it is dropped as
+  // late. Completions of a port come in release order, so the list is a queue.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken_seen <= 1'b0;
+    end else begin
+      taken_seen <= done_taken;
+    end
+  end
+
+  assign retire_push = release_segment && !more_segments;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retired_valid <= '0;
+      retired_write <= '0;
+      retired_read <= '0;
+    end else begin
+      for (int slot = 0; slot < RETIRED_SENDS; slot++) begin
+        if (retire_push && retired_write == RETIRED_POINTER_W'(slot)) begin
+          retired_valid[slot] <= 1'b1;
+        end else if (taken_seen && retired_read == RETIRED_POINTER_W'(slot)) begin
+          retired_valid[slot] <= 1'b0;
+        end
+      end
+      if (retire_push) begin
+        retired_write <= retired_write + 1'b1;
+      end
+      if (taken_seen) begin
+        retired_read <= retired_read + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (retire_push) begin
+      retired_send[retired_write] <= current_send;
+    end
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < RETIRED_SENDS; slot++) begin
+      retired_hit[slot] = retired_valid[slot] && retired_send[slot] == head_send;
+    end
+  end
+
+  assign head_retired = |retired_hit;
+
   // checks start at the first reset, since the registers start at random
   logic checks_armed = 1'b0;
 
@@ -189,6 +251,8 @@ module tso_send_slots
     if (rst_n && checks_armed) begin
       assert (!(taken && prefetch_valid));
       assert (!(release_segment && !current_valid));
+      assert (!(retire_push && retired_valid[retired_write]));
+      assert (!(taken_seen && !retired_valid[retired_read]));
     end
   end
 

@@ -23,6 +23,7 @@ module tso_slice
   input  logic                        send_seq_load,
   input  logic [SEQ_W-1:0]            send_seq,
   output logic                        done_valid,
+  input  logic                        done_taken,
 
   output logic                        mac_tvalid,
   input  logic                        mac_tready,
@@ -88,6 +89,7 @@ module tso_slice
     .send_count        (send_count),
     .send_seq_load     (send_seq_load),
     .send_seq          (send_seq),
+    .done_taken        (done_taken),
     .cfg_event         (cfg_event),
     .rel_valid         (rel_valid),
     .rel_data          (rel_data),

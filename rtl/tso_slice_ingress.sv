@@ -20,6 +20,7 @@ module tso_slice_ingress
 
   output logic [SEND_W-1:0]         head_send,
   output logic [INDEX_W-1:0]        head_index,
+  input  logic                      head_retired,
   input  logic                      duplicate,
   input  logic [TRACKER_ID_W-1:0]   free_entry,
   output logic                      fill,
@@ -33,6 +34,7 @@ module tso_slice_ingress
   output logic [BEAT_INDEX_W-1:0]   bound_index,
   output logic                      keep_write,
   output logic [KEEP_INDEX_W-1:0]   last_byte,
+  output logic [STRIPE_W-1:0]       last_stripe,
 
   input  logic [STRIPE_W-1:0]       next_stripe,
   output logic                      take,
@@ -48,8 +50,10 @@ module tso_slice_ingress
   output logic                      beat_head,
   output logic                      beat_end,
 
+  output logic                      head,
   output logic                      drop,
   output logic [STRIPE_NEED_W-1:0]  drop_credit,
+  input  logic                      scrub,
   output logic [EVENT_W-1:0]        cfg_event
 );
 
@@ -69,7 +73,6 @@ module tso_slice_ingress
   logic [STRIPE_W-1:0]      segment_stripe;
   logic [BEAT_NUMBER_W-1:0] write_number;
 
-  logic                     head;
   logic [LEN_W-1:0]         frame_len;
   logic [BEAT_INDEX_W-1:0]  head_last_index;
   logic                     is_current;
@@ -117,7 +120,7 @@ module tso_slice_ingress
   // admission
   assign is_current = current_valid && head_send == current_send;
   assign is_prefetch = prefetch_valid && head_send == prefetch_send;
-  assign late = is_current && head_index < expected_index;
+  assign late = (is_current && head_index < expected_index) || head_retired;
   assign out_of_range = (is_current && head_index >= current_count) || (is_prefetch && head_index >= prefetch_count);
   assign drop_late = head && late;
   assign drop_range = head && !late && out_of_range;
@@ -182,6 +185,7 @@ module tso_slice_ingress
   assign beat_stripe = new_stripe ? next_stripe : segment_stripe;
   assign beat_entry = update_entry;
   assign beat_head = head;
+  assign last_stripe = beat_stripe;
 
   // tracker entry
   assign fill = head;
@@ -211,7 +215,7 @@ module tso_slice_ingress
       cfg_event <= '0;
     end else begin
       cfg_event[EVENT_LATE] <= drop_late;
-      cfg_event[EVENT_RANGE] <= drop_range;
+      cfg_event[EVENT_RANGE] <= drop_range || scrub;
       cfg_event[EVENT_DUPLICATE] <= drop_duplicate;
       cfg_event[EVENT_LENGTH] <= length_error;
     end

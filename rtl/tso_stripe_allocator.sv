@@ -16,7 +16,11 @@ module tso_stripe_allocator
 
   input  logic                release_valid,
   input  logic [STRIPE_W-1:0] release_first,
-  input  logic [STRIPE_W-1:0] release_last
+  input  logic [STRIPE_W-1:0] release_last,
+
+  input  logic                scrub_valid,
+  input  logic [STRIPE_W-1:0] scrub_first,
+  input  logic [STRIPE_W-1:0] scrub_last
 );
 
   localparam int FRESH_W = STRIPE_W + 1;
@@ -31,6 +35,9 @@ module tso_stripe_allocator
   logic                list_single;
   logic                list_restart;
   logic                list_append;
+  logic                free_valid;
+  logic [STRIPE_W-1:0] free_first;
+  logic [STRIPE_W-1:0] free_last;
 
   // Stripes are handed out in order once after reset, so the links need no
   // reset. Later a segment's stripes return as one chain through their links.
@@ -38,8 +45,12 @@ module tso_stripe_allocator
   assign next_stripe = fresh_left ? fresh[STRIPE_W-1:0] : list_head;
   assign list_take = take && !fresh_left;
   assign list_single = list_head == list_tail;
-  assign list_restart = release_valid && (list_empty || (list_take && list_single));
-  assign list_append = release_valid && !list_restart;
+  // a dropped segment's chain returns only while the reader is idle
+  assign free_valid = release_valid || scrub_valid;
+  assign free_first = scrub_valid ? scrub_first : release_first;
+  assign free_last = scrub_valid ? scrub_last : release_last;
+  assign list_restart = free_valid && (list_empty || (list_take && list_single));
+  assign list_append = free_valid && !list_restart;
   assign follow_to = link[follow_from];
 
   always_ff @(posedge clk) begin
@@ -54,7 +65,7 @@ module tso_stripe_allocator
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       list_empty <= 1'b1;
-    end else if (release_valid) begin
+    end else if (free_valid) begin
       list_empty <= 1'b0;
     end else if (list_take && list_single) begin
       list_empty <= 1'b1;
@@ -63,15 +74,15 @@ module tso_stripe_allocator
 
   always_ff @(posedge clk) begin
     if (list_restart) begin
-      list_head <= release_first;
+      list_head <= free_first;
     end else if (list_take) begin
       list_head <= link[list_head];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (release_valid) begin
-      list_tail <= release_last;
+    if (free_valid) begin
+      list_tail <= free_last;
     end
   end
 
@@ -80,7 +91,7 @@ module tso_stripe_allocator
       if (link_write && link_from == STRIPE_W'(stripe)) begin
         link[stripe] <= link_to;
       end else if (list_append && list_tail == STRIPE_W'(stripe)) begin
-        link[stripe] <= release_first;
+        link[stripe] <= free_first;
       end
     end
   end
@@ -98,6 +109,7 @@ module tso_stripe_allocator
   always_ff @(posedge clk) begin
     if (rst_n && checks_armed) begin
       assert (!(list_take && list_empty));
+      assert (!(release_valid && scrub_valid));
     end
   end
 

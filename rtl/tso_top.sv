@@ -143,6 +143,8 @@ module tso_top
   logic [PORTS-1:0][SEQ_W-1:0]             send_seq;
   logic [PORTS-1:0][TAG_W-1:0]             send_tag;
   logic [PORTS-1:0]                        done_valid;
+  logic [PORTS-1:0]                        done_taken;
+  logic                                    done_taken_relay;
   logic [PORTS-1:0]                        cfg_valid;
   logic [PORTS-1:0]                        cfg_ready;
   logic [PORTS-1:0]                        cfg_write;
@@ -341,8 +343,19 @@ module tso_top
     .m_cpl_ready (m_cpl_ready),
     .m_cpl_data  (m_cpl_data),
     .clear_valid (clear_valid),
-    .clear_send  (clear_send)
+    .clear_send  (clear_send),
+    .taken       (done_taken)
   );
+
+  // u_slice0's segments take one more stage around the keep-out, and so does its completion notice, so
+  // that a head and a completion that meet at the pins meet in the slice in the same order
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      done_taken_relay <= 1'b0;
+    end else begin
+      done_taken_relay <= done_taken[0];
+    end
+  end
 
   // status, connection access and registers
   tso_status u_status (
@@ -439,6 +452,7 @@ module tso_top
     .send_seq_load     (send_seq_load[0]),
     .send_seq          (send_seq[0]),
     .done_valid        (done_valid[0]),
+    .done_taken        (done_taken_relay),
     .mac_tvalid        (m_mac0_tvalid),
     .mac_tready        (m_mac0_tready),
     .mac_tdata         (m_mac0_tdata),
@@ -479,6 +493,7 @@ module tso_top
     .send_seq_load     (send_seq_load[1]),
     .send_seq          (send_seq[1]),
     .done_valid        (done_valid[1]),
+    .done_taken        (done_taken[1]),
     .mac_tvalid        (m_mac1_tvalid),
     .mac_tready        (m_mac1_tready),
     .mac_tdata         (m_mac1_tdata),
@@ -519,6 +534,7 @@ module tso_top
     .send_seq_load     (send_seq_load[2]),
     .send_seq          (send_seq[2]),
     .done_valid        (done_valid[2]),
+    .done_taken        (done_taken[2]),
     .mac_tvalid        (m_mac2_tvalid),
     .mac_tready        (m_mac2_tready),
     .mac_tdata         (m_mac2_tdata),
@@ -559,6 +575,7 @@ module tso_top
     .send_seq_load     (send_seq_load[3]),
     .send_seq          (send_seq[3]),
     .done_valid        (done_valid[3]),
+    .done_taken        (done_taken[3]),
     .mac_tvalid        (m_mac3_tvalid),
     .mac_tready        (m_mac3_tready),
     .mac_tdata         (m_mac3_tdata),

@@ -21,6 +21,7 @@ module tso_tracker
   input  logic [BEAT_INDEX_W-1:0]    bound_index,
   input  logic                       keep_write,
   input  logic [KEEP_INDEX_W-1:0]    last_byte,
+  input  logic [STRIPE_W-1:0]        last_stripe,
 
   input  logic                       written_valid,
   input  logic [TRACKER_ID_W-1:0]    written_entry,
@@ -35,6 +36,16 @@ module tso_tracker
   input  logic [INDEX_W-1:0]         successor_index,
   input  logic                       advance,
   input  logic                       release_match,
+
+  input  logic                       prefetch_valid,
+  input  logic [SEND_W-1:0]          prefetch_send,
+  input  logic [COUNT_W-1:0]         prefetch_count,
+  input  logic                       head,
+  input  logic                       reader_active,
+  output logic                       scrub,
+  output logic [STRIPE_NEED_W-1:0]   scrub_credit,
+  output logic [STRIPE_W-1:0]        scrub_first,
+  output logic [STRIPE_W-1:0]        scrub_last,
 
   output logic [TRACKER_ENTRIES-1:0] match,
   output logic [BEAT_NUMBER_W-1:0]   start_number,
@@ -63,10 +74,12 @@ module tso_tracker
   logic [STRIPE_NEED_W-1:0]   entry_credit [TRACKER_ENTRIES];
   logic [BEAT_INDEX_W-1:0]    entry_last_index [TRACKER_ENTRIES];
   logic [KEEP_INDEX_W-1:0]    entry_last_byte [TRACKER_ENTRIES];
+  logic [STRIPE_W-1:0]        entry_last_stripe [TRACKER_ENTRIES];
   logic [TRACKER_ENTRIES-1:0] entry_valid;
   logic [TRACKER_ENTRIES-1:0] entry_waiting;
   logic [TRACKER_ENTRIES-1:0] entry_complete;
   logic [TRACKER_ENTRIES-1:0] entry_head_written;
+  logic [TRACKER_ENTRIES-1:0] entry_doomed;
 
   logic [TRACKER_ENTRIES-1:0] expected_hit;
   logic [TRACKER_ENTRIES-1:0] successor_hit;
@@ -80,13 +93,22 @@ module tso_tracker
   logic [TRACKER_ID_W-1:0]    lowest;
   logic                       written_match;
   logic                       free_entry_valid;
+  logic [TRACKER_ENTRIES-1:0] doom_hit;
+  logic [TRACKER_ENTRIES-1:0] drainable;
+  logic [TRACKER_ENTRIES-1:0] drain_select;
+  logic                       scrub_pending;
+  logic [TRACKER_ENTRIES-1:0] scrub_select;
+  logic                       scrub_load;
 
   // key compares
   always_comb begin
     for (int entry = 0; entry < TRACKER_ENTRIES; entry++) begin
       expected_hit[entry] = entry_send[entry] == expected_send && entry_index[entry] == expected_index;
       successor_hit[entry] = entry_send[entry] == successor_send && entry_index[entry] == successor_index;
-      duplicate_hit[entry] = entry_valid[entry] && entry_send[entry] == head_send && entry_index[entry] == head_index;
+      duplicate_hit[entry] = entry_valid[entry] && !entry_doomed[entry] && entry_send[entry] == head_send
+        && entry_index[entry] == head_index;
+      doom_hit[entry] = entry_waiting[entry] && prefetch_valid && entry_send[entry] == prefetch_send
+        && {1'b0, entry_index[entry]} >= {1'b0, prefetch_count};
     end
   end
 
@@ -120,17 +142,24 @@ module tso_tracker
     if (!rst_n) begin
       entry_valid <= '0;
       entry_waiting <= '0;
+      entry_doomed <= '0;
     end else begin
       for (int entry = 0; entry < TRACKER_ENTRIES; entry++) begin
         if (insert && insert_select[entry]) begin
           entry_valid[entry] <= 1'b1;
           entry_waiting[entry] <= 1'b1;
+          entry_doomed[entry] <= 1'b0;
         end else begin
-          if (retire && retire_entry == TRACKER_ID_W'(entry)) begin
+          if ((retire && retire_entry == TRACKER_ID_W'(entry)) || (scrub && scrub_select[entry])) begin
             entry_valid[entry] <= 1'b0;
           end
-          if (release_match && match[entry]) begin
+          if ((release_match && match[entry]) || doom_hit[entry]) begin
             entry_waiting[entry] <= 1'b0;
+          end
+          if (doom_hit[entry]) begin
+            entry_doomed[entry] <= 1'b1;
+          end else if (scrub && scrub_select[entry]) begin
+            entry_doomed[entry] <= 1'b0;
           end
         end
       end
@@ -171,6 +200,7 @@ module tso_tracker
       end
       if (keep_write && update_entry == TRACKER_ID_W'(entry)) begin
         entry_last_byte[entry] <= last_byte;
+        entry_last_stripe[entry] <= last_stripe;
       end
     end
   end
@@ -243,6 +273,42 @@ module tso_tracker
     end
   end
 
+  // kept segments beyond their send's count
+  // A segment that came before its send was fetched is checked against the count once the send is in
+  // the prefetch slot. Such an entry leaves the match and is dropped once all its beats are written,
+  // one a cycle. A drop waits for a cycle without a head, so that its range event never meets an
+  // admission drop, and for an idle reader with nothing matched, so that its stripes never meet a
+  // chain returned by the reader.
+  assign drainable = entry_doomed & entry_complete & ~(scrub_pending ? scrub_select : '0);
+  assign drain_select = drainable & ~(drainable - 1'b1);
+  assign scrub = scrub_pending && !head && !reader_active && match == '0;
+  assign scrub_load = !scrub_pending || scrub;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scrub_pending <= 1'b0;
+    end else if (scrub_load) begin
+      scrub_pending <= drainable != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scrub_load) begin
+      scrub_select <= drain_select;
+    end
+  end
+
+  always_comb begin
+    scrub_credit = '0;
+    scrub_first = '0;
+    scrub_last = '0;
+    for (int entry = 0; entry < TRACKER_ENTRIES; entry++) begin
+      scrub_credit = scrub_credit | (entry_credit[entry] & {STRIPE_NEED_W{scrub_select[entry]}});
+      scrub_first = scrub_first | (entry_stripe[entry] & {STRIPE_W{scrub_select[entry]}});
+      scrub_last = scrub_last | (entry_last_stripe[entry] & {STRIPE_W{scrub_select[entry]}});
+    end
+  end
+
   // checks start at the first reset, since the registers start at random
   logic checks_armed = 1'b0;
 
@@ -257,6 +323,7 @@ module tso_tracker
     if (rst_n && checks_armed) begin
       assert (!(insert && !free_entry_valid));
       assert (!((match & (match - 1'b1)) != '0));
+      assert (!((match & entry_doomed) != '0));
     end
   end
 
