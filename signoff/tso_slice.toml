@@ -26,7 +26,7 @@ model = ["rtl/macros/fakeram7_64x256.sv"]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 
-# slice port budgets: the top registers every slice pin beside the slice, so its side takes a
+# slice port budgets: the top registers most slice pins beside the slice, so its side takes a
 # clock-to-output, the wire and the skew between the two trees (25%); mac_ pins run on to the
 # top's own MAC ports, whose budget is 45%, plus the port buffer strip
 [[timing.port]]
@@ -42,6 +42,13 @@ name = ["mac_*"]
 modes = ["func"]
 input_pct = [0, 55]
 output_pct = [0, 55]
+
+# the state bridge gathers these outputs of all four slices through a select into registers at the
+# middle of the stack, so the top's side takes 45%
+[[timing.port]]
+name = ["cfg_ready", "cfg_rvalid", "cfg_rdata*"]
+modes = ["func"]
+output_pct = [0, 45]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*", "scan_en", "test_mode"]

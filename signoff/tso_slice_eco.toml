@@ -47,6 +47,13 @@ modes = ["func"]
 input_pct = [0, 55]
 output_pct = [0, 55]
 
+# the state bridge gathers these outputs of all four slices through a select into registers at the
+# middle of the stack, so the top's side takes 45%
+[[timing.port]]
+name = ["cfg_ready", "cfg_rvalid", "cfg_rdata*"]
+modes = ["func"]
+output_pct = [0, 45]
+
 [[timing.port]]
 name = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
 input_pct = [0, 40]

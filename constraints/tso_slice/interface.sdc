@@ -13,13 +13,16 @@ set_max_transition 100 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival $clock]
 
-# The top registers every slice pin but the mac ones next to the slice. Its side of such a path is a
-# register's clock-to-output (a tenth of the period at the slow corner), the wire to the pin and a tenth
-# for skew between the two levels' trees, so it takes a quarter. The mac pins run on to the top's own
-# port, whose budget is 45%. The top's port buffer, its wire across the edge strip and the skew between
-# the levels' trees take a tenth more, which still leaves the top 91 ps in the 909.091 ps revision.
+# The top registers every slice pin but the mac and state-access ones next to the slice. Its side of
+# such a path is a register's clock-to-output (a tenth of the period at the slow corner), the wire to
+# the pin and a tenth for skew between the two levels' trees, so it takes a quarter. The mac pins run on
+# to the top's own port, whose budget is 45%. The top's port buffer, its wire across the edge strip and
+# the skew between the levels' trees take a tenth more, which still leaves the top 91 ps in the
+# 909.091 ps revision. The state bridge gathers cfg_ready, cfg_rvalid and cfg_rdata of all four slices
+# through a select into registers at the middle of the stack, so these outputs leave the top 45%.
 set top_side [expr {0.25 * $period}]
 set mac_share [expr {0.55 * $period}]
+set state_share [expr {0.45 * $period}]
 set scan_share [expr {0.4 * $period}]
 
 # segments from the crossbar
@@ -34,14 +37,17 @@ set_input_delay {*}$outside -min 0 [get_ports {send_valid send_id* send_conn* se
 set_output_delay {*}$outside -max $top_side [get_ports send_ready]
 set_output_delay {*}$outside -min 0 [get_ports send_ready]
 
-# send done
+# send done and completion taken
 set_output_delay {*}$outside -max $top_side [get_ports done_valid]
 set_output_delay {*}$outside -min 0 [get_ports done_valid]
+set_input_delay {*}$outside -max $top_side [get_ports done_taken]
+set_input_delay {*}$outside -min 0 [get_ports done_taken]
 
 # connection state access
 set_input_delay {*}$outside -max $top_side [get_ports {cfg_valid cfg_write cfg_conn* cfg_wdata*}]
 set_input_delay {*}$outside -min 0 [get_ports {cfg_valid cfg_write cfg_conn* cfg_wdata*}]
-set_output_delay {*}$outside -max $top_side [get_ports {cfg_ready cfg_rvalid cfg_rdata* cfg_event*}]
+set_output_delay {*}$outside -max $state_share [get_ports {cfg_ready cfg_rvalid cfg_rdata*}]
+set_output_delay {*}$outside -max $top_side [get_ports cfg_event*]
 set_output_delay {*}$outside -min 0 [get_ports {cfg_ready cfg_rvalid cfg_rdata* cfg_event*}]
 
 # egress to the mac
