@@ -37,9 +37,7 @@ module tso_tracker
   input  logic                       advance,
   input  logic                       release_match,
 
-  input  logic                       prefetch_valid,
-  input  logic [SEND_W-1:0]          prefetch_send,
-  input  logic [COUNT_W-1:0]         prefetch_count,
+  input  logic                       release_last,
   input  logic                       head,
   input  logic                       reader_active,
   output logic                       scrub,
@@ -81,6 +79,7 @@ module tso_tracker
   logic [TRACKER_ENTRIES-1:0] entry_head_written;
   logic [TRACKER_ENTRIES-1:0] entry_doomed;
 
+  logic [TRACKER_ENTRIES-1:0] expected_send_hit;
   logic [TRACKER_ENTRIES-1:0] expected_hit;
   logic [TRACKER_ENTRIES-1:0] successor_hit;
   logic [TRACKER_ENTRIES-1:0] duplicate_hit;
@@ -103,12 +102,13 @@ module tso_tracker
   // key compares
   always_comb begin
     for (int entry = 0; entry < TRACKER_ENTRIES; entry++) begin
-      expected_hit[entry] = entry_send[entry] == expected_send && entry_index[entry] == expected_index;
+      expected_send_hit[entry] = entry_send[entry] == expected_send;
+      expected_hit[entry] = expected_send_hit[entry] && entry_index[entry] == expected_index;
       successor_hit[entry] = entry_send[entry] == successor_send && entry_index[entry] == successor_index;
       duplicate_hit[entry] = entry_valid[entry] && !entry_doomed[entry] && entry_send[entry] == head_send
         && entry_index[entry] == head_index;
-      doom_hit[entry] = entry_waiting[entry] && prefetch_valid && entry_send[entry] == prefetch_send
-        && {1'b0, entry_index[entry]} >= {1'b0, prefetch_count};
+      doom_hit[entry] = release_match && release_last && entry_waiting[entry] && !match[entry]
+        && expected_send_hit[entry];
     end
   end
 
@@ -274,9 +274,9 @@ module tso_tracker
   end
 
   // kept segments beyond their send's count
-  // A segment that came before its send was fetched is checked against the count once the send is in
-  // the prefetch slot. Such an entry leaves the match and is dropped once all its beats are written,
-  // one a cycle. A drop waits for a cycle without a head, so that its range event never meets an
+  // Once the last segment of the current send is released, every other entry of that send holds a
+  // segment at or above its count, which came before the send was current. Such an entry leaves the
+  // match and is dropped once all its beats are written, one a cycle. A drop waits for a cycle without a head, so that its range event never meets an
   // admission drop, and for an idle reader with nothing matched, so that its stripes never meet a
   // chain returned by the reader.
   assign drainable = entry_doomed & entry_complete & ~(scrub_pending ? scrub_select : '0);
