@@ -32,7 +32,6 @@ package tso_model_pkg;
   localparam int STATUS_OVERRUN = 4;
   localparam int STATUS_POST_ERROR = 31;
 
-  localparam int PORTS = 4;
   localparam int CONNECTIONS = 512;
 
   // Heads stamped before a state write's slot can still be in the egress pipeline

@@ -193,6 +193,7 @@ module tso_tb;
   int gap_percent;
 
   int mac_ready_percent;
+  bit mac_stopped[PORTS];
   int cpl_ready_percent;
   bit cpl_hold;
 
@@ -726,7 +727,7 @@ module tso_tb;
 
   task automatic ready_policy();
     for (int p = 0; p < PORTS; p++)
-      mac_tready[p] <= mac_ready_percent >= 100 || random_source.chance(mac_ready_percent);
+      mac_tready[p] <= !mac_stopped[p] && (mac_ready_percent >= 100 || random_source.chance(mac_ready_percent));
     m_cpl_ready <= !cpl_hold && (cpl_ready_percent >= 100 || random_source.chance(cpl_ready_percent));
   endtask
 
@@ -952,6 +953,26 @@ module tso_tb;
     segment = make_segment(send, index, beats);
     segment.drop = 1;
     return segment;
+  endfunction
+
+  // a send built by a test, planned and posted now
+  function automatic void post_planned(tso_send send);
+    foreach (send.segments[i])
+      plan_order[send.port].push_back(send.segments[i]);
+    send.post_after = cycle;
+    post_queue.push_back(send);
+  endfunction
+
+  // the id of a completed send, taken again on its port
+  function automatic tso_send reuse_id(tso_send old, int count, int beats);
+    tso_send send;
+    send = new_send(old.port, old.conn, count);
+    reserved.delete(send.id);
+    send.id = old.id;
+    reserved[send.id] = send;
+    for (int i = 0; i < count; i++)
+      send.segments.push_back(make_segment(send, i, beats));
+    return send;
   endfunction
 
   // length errors
@@ -2063,6 +2084,155 @@ module tso_tb;
     end
   endtask
 
+  // drops that must not carry over to the next use of a send id
+  task automatic range_before_post(int port);
+    tso_send send;
+    tso_send again;
+    tso_segment stray;
+    note($sformatf("port %0d: segment beyond the count given before its send is posted", port));
+    send = new_send(port, feed_conns[port][0], 3);
+    for (int i = 0; i < 3; i++)
+      send.segments.push_back(make_segment(send, i, 2));
+    stray = stray_segment(send, 5, 2);
+    force_segment((port + 1) % PORTS, stray);
+    wait_sent(stray);
+    tick(60);
+    post_planned(send);
+    wait_accepted(send);
+
+    // dropped before the send completes
+    for (int i = 2; i >= 0; i--)
+      force_segment((port + i) % PORTS, send.segments[i]);
+    wait_completed(send);
+    model.drop_counted(port);
+    model.event_must(port, STATUS_RANGE);
+    check_register(REG_DROPS + 4 * port);
+    check_register(REG_STATUS);
+
+    again = reuse_id(send, 8, 4);
+    post_planned(again);
+    wait_accepted(again);
+    tick(20);
+    foreach (again.segments[i])
+      force_segment((port + i) % PORTS, again.segments[i]);
+    wait_completed(again);
+  endtask
+
+  task automatic copy_after_read(int port);
+    tso_send send;
+    tso_send again;
+    tso_segment copy;
+    note($sformatf("port %0d: copy of a send's last segment after its read, before its completion", port));
+    send = plan_send(port, feed_conns[port][1], 1, 2, 2, 0);
+    wait_accepted(send);
+    tick(40);
+    mac_stopped[port] = 1;
+    force_segment(port, send.segments[0]);
+    wait_sent(send.segments[0]);
+    tick(40);
+    if (!mac_tvalid[port] || send.segments[0].mac_first_cycle >= 0)
+      fail($sformatf("first beat of %s is not waiting at MAC %0d, whose tready is held low", send.segments[0].name(), port));
+
+    copy = drop_copy(send.segments[0]);
+    force_segment((port + 1) % PORTS, copy);
+    wait_sent(copy);
+    tick(100);
+    model.drop_counted(port);
+    model.event_must(port, STATUS_LATE);
+    check_register(REG_DROPS + 4 * port);
+    check_register(REG_STATUS);
+    mac_stopped[port] = 0;
+    wait_completed(send);
+
+    again = reuse_id(send, 1, 3);
+    post_planned(again);
+    wait_accepted(again);
+    tick(20);
+    force_segment(port, again.segments[0]);
+    wait_completed(again);
+  endtask
+
+  // Six completions fill the top's queue and output stages, so the next send
+  // stays in the table until m_cpl_ready rises.
+  task automatic range_in_stall(int port);
+    tso_send held[$];
+    tso_send send;
+    tso_send filler;
+    tso_segment stray;
+    longint deadline;
+    int taken;
+    note($sformatf("port %0d: segment beyond the count of a send that waits behind held completions", port));
+    cpl_hold = 1;
+    for (int k = 0; k < 6; k++)
+      held.push_back(plan_send(port, feed_conns[port][2], 1, 1, 1, 0));
+    foreach (held[k])
+      wait_accepted(held[k]);
+    foreach (held[k])
+      force_segment(port, held[k].segments[0]);
+    foreach (held[k])
+      wait_retired(held[k].segments[0]);
+
+    send = plan_send(port, feed_conns[port][2], 2, 1, 1, 0);
+    wait_accepted(send);
+    tick(200);
+    stray = stray_segment(send, 5, 1);
+    force_segment((port + 1) % PORTS, stray);
+    wait_sent(stray);
+
+    // the send is still in the table, so the stray waits
+    tick(300);
+    check_register(REG_DROPS + 4 * port);
+    check_register(REG_STATUS);
+    cpl_hold = 0;
+    foreach (held[k])
+      wait_completed(held[k]);
+    force_segment(port, send.segments[0]);
+    force_segment((port + 2) % PORTS, send.segments[1]);
+    wait_completed(send);
+
+    // dropped before the send completes
+    model.drop_counted(port);
+    model.event_must(port, STATUS_RANGE);
+    check_register(REG_DROPS + 4 * port);
+    check_register(REG_STATUS);
+
+    // 28 waiting segments of 2 stripes each fill the window only if the stray gave its stripes back
+    filler = new_send(port, feed_conns[port][2], 29);
+    filler.segments.push_back(make_segment(filler, 0, MAX_FRAME_BEATS));
+    for (int i = 1; i <= 28; i++)
+      filler.segments.push_back(make_segment(filler, i, 3));
+    post_planned(filler);
+    wait_accepted(filler);
+    tick(40);
+    for (int i = 1; i <= 28; i++)
+      force_segment((i - 1) % 3, filler.segments[i]);
+    deadline = cycle + 400;
+    do begin
+      tick();
+      taken = 0;
+      for (int i = 1; i <= 28; i++)
+        if (filler.segments[i].sent)
+          taken++;
+    end while (taken < 28 && cycle < deadline);
+    if (taken < 28)
+      fail($sformatf("port %0d took %0d of 28 waiting 3-beat segments, which hold 56 stripes, within the window", port, taken));
+    force_segment(3, filler.segments[0]);
+    wait_completed(filler);
+  endtask
+
+  // a connection for each case, so that a wrong segment does not move the others' sequence numbers
+  task automatic test_send_reuse();
+    setup_connections(3);
+    for (int p = 0; p < PORTS; p++) begin
+      range_before_post(p);
+      copy_after_read(p);
+      range_in_stall(p);
+      settle();
+      check_counters();
+      clear_status();
+    end
+  endtask
+
   // one-beat segments beyond the count of the port's current send, each dropped as out of range
   task automatic range_drops(int port, int count);
     tso_segment stray;
@@ -3065,6 +3235,7 @@ module tso_tb;
     for (int p = 0; p < PORTS; p++) begin
       engine_ports[p] = 4'hF;
       engine_paused[p] = 0;
+      mac_stopped[p] = 0;
       feed_displaced[p] = 0;
       feed_conns[p].delete();
       length_list[p].delete();
@@ -3155,6 +3326,7 @@ module tso_tb;
       "tunnel": test_tunnel();
       "saturation": test_saturation();
       "bridge": test_bridge();
+      "send_reuse": test_send_reuse();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
