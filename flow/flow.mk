@@ -46,6 +46,8 @@ SLICE_WEST_PINS = in_* send_* cfg_* done_* scan_* test_mode rst_n
 SLICE_EAST_PINS = mac_*
 SLICE_SOUTH_PINS = clk
 SLICE_PLACE_DENSITY = 0.6
+# global-route derating of every layer, against detailed-route faults at the mouths of the macro channels
+SLICE_GLOBAL_ROUTE_ADJUSTMENT = 0.15
 SLICE_MAX_LAYER = M6
 SCAN_CHAIN_LIMIT = 400
 # most SLVT share of the standard-cell area in percent; the 1.1 GHz ECO may take it to 35
@@ -83,6 +85,7 @@ $(SLICE_DIR)/%: export SLICE_BACK_CELLS := $(SLICE_BACK_CELLS)
 $(SLICE_DIR)/%: export SLICE_WEST_PINS := $(SLICE_WEST_PINS)
 $(SLICE_DIR)/%: export SLICE_EAST_PINS := $(SLICE_EAST_PINS)
 $(SLICE_DIR)/%: export PLACE_DENSITY = $(SLICE_PLACE_DENSITY)
+$(SLICE_DIR)/%: export GLOBAL_ROUTE_ADJUSTMENT = $(SLICE_GLOBAL_ROUTE_ADJUSTMENT)
 $(SLICE_DIR)/%: export MIN_ROUTING_LAYER = M2
 $(SLICE_DIR)/%: export MAX_ROUTING_LAYER = $(SLICE_MAX_LAYER)
 $(SLICE_DIR)/%: export SCAN_CHAIN_LIMIT := $(SCAN_CHAIN_LIMIT)

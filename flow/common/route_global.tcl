@@ -5,6 +5,12 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 
 set reports [file join [file dirname $::env(STAGE_OUT)] reports]
 file mkdir $reports
+# A level may derate every routing layer, so that global routing spreads the wires where detailed
+# routing would else find more nets than tracks.
+if {[info exists ::env(GLOBAL_ROUTE_ADJUSTMENT)]} {
+    set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+        $::env(GLOBAL_ROUTE_ADJUSTMENT)
+}
 global_route -congestion_report_file $reports/congestion.rpt
 
 # port budgets from the tree, on routed wires

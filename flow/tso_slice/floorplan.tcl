@@ -198,11 +198,21 @@ foreach {west east} $payload {
 }
 
 # state macros in the middle of the east end, facing their own channel
+# Their pins are 24 nm wide on M4, so the way into them depends on where the vertical tracks cross them.
+# Each macro keeps the offset to the 144 nm period of the M3 and M5 tracks at which all their pins were
+# entered clean, 53 nm for the west macros and 115 nm for the east ones. Other offsets left spacing
+# faults at these pins.
+proc on_track_phase {x phase} {
+    set period 0.144
+    expr {(round(($x - $phase) / $period) * $period + $phase)}
+}
 set x [expr {$core_east - $east_width + ($east_width - 2 * $state_width - $state_channel) / 2}]
+set west_x [on_track_phase $x 0.053]
+set east_x [on_track_phase [expr {$x + $state_width + $state_channel}] 0.115]
 set y [expr {$core_top - $state_height}]
 foreach {west east} $state {
-    place_macro -macro_name [$west getName] -location [list $x $y] -orientation MY
-    place_macro -macro_name [$east getName] -location [list [expr {$x + $state_width + $state_channel}] $y] -orientation R0
+    place_macro -macro_name [$west getName] -location [list $west_x $y] -orientation MY
+    place_macro -macro_name [$east getName] -location [list $east_x $y] -orientation R0
     set y [expr {$y - $state_height}]
 }
 foreach inst [concat $payload $state] {
