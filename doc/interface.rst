@@ -8,47 +8,47 @@ All core-domain ports are sampled and driven on the rising edge of ``clk``. AXI4
 Ports of tso_top
 ----------------
 
-=========================  =====  ========  =================================================
-Port                       Dir    Width     Description
-=========================  =====  ========  =================================================
-clk                        in     1         core clock, also the scan clock in the test modes
-rst_n                      in     1         core reset, active low, asynchronous to clk
-s_engN_tvalid              in     1         engine N segment stream (N = 0 to 3)
-s_engN_tready              out    1
-s_engN_tdata               in     256
-s_engN_tkeep               in     32        byte valid, contiguous from byte 0
-s_engN_tlast               in     1         last beat of a segment
-s_engN_tuser               in     90        segment fields, read on the first beat only
-s_post_valid               in     1         descriptor post from the transmit scheduler
-s_post_ready               out    1
-s_post_data                in     96
-m_cpl_valid                out    1         send completion to the transmit scheduler
-m_cpl_ready                in     1
-m_cpl_data                 out    32
-s_axil_aclken              in     1         high in every other core cycle, gives axil_clk
-s_axil_aresetn             in     1         AXI4-Lite reset, active low, asynchronous
-s_axil_awvalid, _awready   in/out 1         write address channel
-s_axil_awaddr              in     12
-s_axil_wvalid, _wready     in/out 1         write data channel
-s_axil_wdata               in     32
-s_axil_wstrb               in     4
-s_axil_bvalid, _bready     out/in 1         write response channel
-s_axil_bresp               out    2
-s_axil_arvalid, _arready   in/out 1         read address channel
-s_axil_araddr              in     12
-s_axil_rvalid, _rready     out/in 1         read data channel
-s_axil_rdata               out    32
-s_axil_rresp               out    2
-m_macN_tvalid              out    1         egress stream to MAC N (N = 0 to 3)
-m_macN_tready              in     1
-m_macN_tdata               out    256
-m_macN_tkeep               out    32
-m_macN_tlast               out    1
-scan_en                    in     1         scan shift enable
-test_mode                  in     1         test mode, opens every clock gate
-scan_in                    in     138       one bit per scan chain
-scan_out                   out    138
-=========================  =====  ========  =================================================
+=========================  ======  ========  =================================================
+Port                       Dir     Width     Description
+=========================  ======  ========  =================================================
+clk                        in      1         core clock, also the scan clock in the test modes
+rst_n                      in      1         core reset, active low, asynchronous to clk
+s_engN_tvalid              in      1         engine N segment stream (N = 0 to 3)
+s_engN_tready              out     1
+s_engN_tdata               in      256
+s_engN_tkeep               in      32        byte valid, contiguous from byte 0
+s_engN_tlast               in      1         last beat of a segment
+s_engN_tuser               in      90        segment fields, read on the first beat only
+s_post_valid               in      1         descriptor post from the transmit scheduler
+s_post_ready               out     1
+s_post_data                in      96
+m_cpl_valid                out     1         send completion to the transmit scheduler
+m_cpl_ready                in      1
+m_cpl_data                 out     32
+s_axil_aclken              in      1         high in every other core cycle, gives axil_clk
+s_axil_aresetn             in      1         AXI4-Lite reset, active low, asynchronous
+s_axil_awvalid, _awready   in/out  1         write address channel
+s_axil_awaddr              in      12
+s_axil_wvalid, _wready     in/out  1         write data channel
+s_axil_wdata               in      32
+s_axil_wstrb               in      4
+s_axil_bvalid, _bready     out/in  1         write response channel
+s_axil_bresp               out     2
+s_axil_arvalid, _arready   in/out  1         read address channel
+s_axil_araddr              in      12
+s_axil_rvalid, _rready     out/in  1         read data channel
+s_axil_rdata               out     32
+s_axil_rresp               out     2
+m_macN_tvalid              out     1         egress stream to MAC N (N = 0 to 3)
+m_macN_tready              in      1
+m_macN_tdata               out     256
+m_macN_tkeep               out     32
+m_macN_tlast               out     1
+scan_en                    in      1         scan shift enable
+test_mode                  in      1         test mode, opens every clock gate
+scan_in                    in      138       one bit per scan chain
+scan_out                   out     138
+=========================  ======  ========  =================================================
 
 Every AXI4-Stream and valid/ready port follows the AXI4-Stream handshake: a transfer happens at an edge where valid and ready are both high, and a valid that is high stays high with its data unchanged until the transfer.
 
@@ -73,7 +73,7 @@ Bits       Field         Meaning
 
 A segment has exactly ceil(frame_len / 32) beats. Every beat but the last has all 32 ``tkeep`` bits set. The stamped fields (IPv4 identification at ip_offset * 2 + 4, IPv4 checksum at ip_offset * 2 + 10, TCP sequence number at tcp_offset * 2 + 4, TCP checksum at tcp_offset * 2 + 16) must lie inside the frame. They are 16-bit aligned, so the unit writes whole 16-bit words. A field may lie in any beat of the segment and may cross a beat boundary.
 
-An engine must hold ``tvalid`` high from the first beat of a segment to its ``tlast``. A pause inside a segment is allowed but reaches the MAC as a gap in ``m_macN_tvalid``, and is not a fault.
+An engine may lower ``tvalid`` between the beats of a segment. The pause can reach the MAC as a gap in ``m_macN_tvalid`` and is not a fault.
 
 Descriptor post
 ~~~~~~~~~~~~~~~
@@ -105,7 +105,11 @@ Bits       Field         Meaning
 31:29      (zero)
 =========  ============  =======================================================================
 
-A completion is given when the last beat of the last segment of a send has been transferred to the MAC. Completions of one port are given in post order. Completions of different ports are given in round-robin order when several are waiting.
+A completion is given when the last beat of the last segment of a send has been transferred to the MAC. Completions of one port are given in post order. The next completion is chosen, in round-robin order among the ports with a completion waiting, in the cycle in which the one before it is first offered on ``m_cpl``. ``m_cpl`` therefore offers at most one completion every two cycles.
+
+When ``m_cpl_ready`` is high at every edge after the transfer of a send's last beat at the MAC, the send's completion can be transferred on ``m_cpl`` 5 cycles after that transfer when no other completion is waiting or held, and at most 34 cycles after it. The 34 cycles are reached when the completion output holds two completions, three earlier completions of the same port wait, each other port has four waiting and the round robin comes to the port last, so that 15 completions are chosen before it.
+
+A port's next send is fetched only while fewer than four of its sends have been taken into its slice and wait for their completion to be chosen. The completion output holds two more, one offered on ``m_cpl`` and one behind it. Under a long ``m_cpl_ready`` stall each port therefore finishes four to six sends and stops, loses nothing, and goes on when completions are taken.
 
 Operation
 ---------
@@ -115,38 +119,46 @@ Ordering
 
 Each port transmits its sends in the order of their posts, and the segments of each send in index order, index 0 first. Every send needs exactly ``count`` segments with indexes 0 to count - 1. Segments may arrive in any order and on any engine, within the window below. The MAC stream of a port is the concatenation of these segments, each ending with ``tlast``, with ``tkeep`` as the engine gave it.
 
-For each port the unit keeps a current send, whose segments it is releasing, and a prefetched send, the next one posted for that port. The expected segment is the current send's segment with the lowest index that has not been released. When the current send's last segment has been released, the prefetched send becomes current with expected index 0.
+For each port the unit keeps a current send, whose segments it is releasing, and a prefetched send, the next one posted for that port. The expected segment is the current send's segment with the lowest index that has not been released. When the current send's last segment has been released, the prefetched send becomes current with expected index 0. A send whose last segment has been released is retired until its completion has been transferred on ``m_cpl``.
 
 Window
 ~~~~~~
 
-The payload buffer of a port holds 64 stripes of 8 beats. A waiting segment of L beats takes ceil(L / 8) + 1 stripes of the window, whatever the bank it starts in. The tracker of a port holds TRACKER_ENTRIES (32) segments. A segment holds its entry and stripes from its admission until its last beat has been read for the MAC.
+The payload buffer of a port holds 64 stripes of 8 beats. A waiting segment of L beats takes ceil(L / 8) + 1 stripes of the window, whatever the bank it starts in. The tracker of a port holds TRACKER_ENTRIES (32) segments. A segment holds its entry and stripes from its admission until its last beat has been read for the MAC, or until it is dropped.
 
-The engines must keep the disorder of each port within the window: at most TRACKER_ENTRIES - 1 segments and at most 56 stripes may be taken by segments other than the expected one. A segment takes its share from the moment an engine offers its head, including a head that waits at the crossbar, until its last beat has been read, so two engines that each offer a segment that would fit alone must count both. Only the expected segment itself is exempt. A faulty copy counts until the slice drops it, even when it carries the expected key. The unit holds one entry and 8 stripes for the expected segment, so the expected segment is always admitted when it arrives.
+The engines must keep the disorder of each port within the window: at most TRACKER_ENTRIES - 1 segments and at most 56 stripes may be taken by segments other than the expected one. A segment takes its share from the moment an engine offers its head, including a head that waits at the crossbar, until its last beat has been read, so two engines that each offer a segment that would fit alone must count both. Only the expected segment itself is exempt. A faulty segment counts until the slice drops it, even when it carries the expected key, and a segment that is kept for a range drop counts until that drop. The unit holds one entry and 8 stripes for the expected segment, so the expected segment is always admitted when it arrives.
 
-Before a segment's first beat is taken, the crossbar checks it against the window of its port, from credit counts kept in tso_top. The expected segment is admitted when one entry and its stripes are free. Any other segment is admitted only when, after taking it, one entry and 8 stripes remain free. A segment that is not admitted is refused and waits in its engine's input register until it is admitted, so a refused segment holds no slice input and other engines' segments for that port go on. Because ``tready`` comes from a register, the engine input takes the refused head and at most one more beat of it before ``tready`` falls, and takes no further beat of that engine until the segment is admitted. Each refusal sets STATUS.window_overrun of the port. The crossbar's copy of the expected key can lag the slice by up to four cycles, so a segment that has just become expected can be refused for those cycles, and a duplicate of a segment that has just been released can take the reserve for a few cycles until the slice drops it.
+Before a segment's first beat is taken, the crossbar checks it against the window of its port, from credit counts kept in tso_top. The expected segment is admitted when one entry and its stripes are free. Any other segment is admitted only when, after taking it, one entry and 8 stripes remain free. A segment that is not admitted is refused and waits in its engine's input register until it is admitted, so a refused segment holds no slice input and other engines' segments for that port go on. Because ``tready`` comes from a register, the engine input takes the refused head and at most one more beat of it before ``tready`` falls, and takes no further beat of that engine until the segment is admitted. Each refusal sets STATUS.window_overrun of the port. The crossbar's copy of the expected key can lag the slice by up to four cycles, so a segment that has just become expected can be refused for those cycles, and a copy of a segment that has just been released can take the reserve for a few cycles until the slice drops it.
 
 Admission and drops
 ~~~~~~~~~~~~~~~~~~~
 
 Segments are never reordered across sends or dropped for lack of space. At admission the slice drops a segment, without passing any of its beats, in these cases:
 
-================================================================  ============  ===============
-Case                                                              STATUS bit    Counted in
-================================================================  ============  ===============
-send is the current send and index is below the expected index     late          DROPS_N
-send is the current or prefetched send and index >= count          range         DROPS_N
-a segment with the same send and index is waiting or being read    duplicate     DROPS_N
-================================================================  ============  ===============
+===================================================================================  ============  ===============
+Case                                                                                 STATUS bit    Counted in
+===================================================================================  ============  ===============
+send is the current send and index is below the expected index, or send is retired   late          DROPS_N
+send is the current or prefetched send and index >= count                            range         DROPS_N
+a segment with the same send and index is waiting or being read                      duplicate     DROPS_N
+===================================================================================  ============  ===============
 
-When a segment meets more than one case, it is dropped once, as late before range before duplicate. A segment whose key is being read is a duplicate until its last beat has been read from the buffer, and late after that. A dropped segment returns its entry and stripes at once. Segments of a send that has completed are forbidden. Such a segment is detected only while its send id is current or prefetched on its port, as a late or range drop. Otherwise it waits in the tracker, and if its send id is posted again to the same port, it is released as that send's segment. A segment for a send id that has not been posted yet is admitted and waits. A segment whose index is at or above its send's count, and whose send is neither current nor prefetched when it arrives, is admitted and holds its entry and stripes until a core reset.
+When a segment meets more than one case, it is dropped once, as late before range before duplicate. A dropped segment returns its entry and stripes at once. A copy of a released segment of the current send is late, also while the original is still being read.
+
+For the heads of a retired send, the retired state ends at the edge that transfers its completion on ``m_cpl``. A head that is admitted at once is late when it is transferred at the engine port at an edge before that edge, and is taken as a segment of the next use of the send id when it is transferred at that edge or later. A head that the window refuses is judged when the crossbar grants it, as if it had been transferred at the edge that starts the cycle of the grant.
+
+A segment for a send id that has not been posted yet is admitted and waits, and when its index turns out below the count it is released in its send. A segment whose index is at or above its send's count, and whose send is neither current nor prefetched when it arrives (not yet posted, or posted and not yet fetched), is admitted and waits, holding its entry and stripes. When its send's last segment has been released, it is dropped as range and counted in DROPS_N, and its entry and stripes are returned. Such kept segments are dropped one a cycle, each once all its beats have arrived, in cycles in which no segment head reaches the slice, the read-out is between segments and the expected segment is not waiting. After a release that leaves the port with nothing to read, the drop follows within a few cycles. While the port's later segments are read without a break, it waits for the first such cycle, which can come after the send's completion.
+
+A completion stall stops the fetch of the port's next send (see Completion), so it also delays the drop of a kept range segment until completions are taken again.
+
+Segments of a send that has completed are forbidden. A copy that arrives after its send's completion has been transferred is taken as a segment of the next use of its id. It is released in that use if the use's count is above its index. Otherwise it is dropped as range, at admission when that use is current or prefetched and after the use's last segment has been released when it is not. While the id is not posted again, the copy waits in the tracker.
 
 A segment whose ``tlast`` does not come on beat ceil(frame_len / 32) sets STATUS.length_error. Beats after that beat are discarded. A segment that ends early is released with the beats that it had. The length rule also applies to a dropped segment, so a drop and a length error can be reported for one segment. The MAC stream carries the last beat's ``tkeep`` as the engine gave it and all 32 bits on every other beat.
 
 Latency
 ~~~~~~~
 
-A head that is admitted at once reaches the slice's input register 3 cycles after its transfer at the engine port, and 4 cycles on port 0, whose path has one more register stage around the keep-out. An in-order segment through an idle slice then reaches the MAC port 7 cycles after it enters the slice's input register. The requirement allows at most 10. The figure ``slice_latency_cycles`` is the longest first-beat latency from the engine port to the MAC port less these 3 or 4 cycles.
+The head of an in-order segment that is admitted at once and finds its slice idle can be transferred at the MAC port 10 cycles after its transfer at the engine port, 11 on port 0: 3 (4) cycles to the slice's input register and 7 through the slice. Each of those cycles is spent in one register, 3 (4) of them up to and including the slice's input register and 7 behind it in the slice, the last of which drives the MAC port. Port 0's path has one more register stage around the keep-out. The requirement allows at most 10 cycles through the slice. The figure ``slice_latency_cycles`` is the longest first-beat latency from the engine port to the MAC port less these 3 or 4 cycles.
 
 Two engines for one port
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -172,19 +184,21 @@ Sums are ones'-complement sums of 16-bit words, and fold adds the carries back u
 Send descriptor table
 ~~~~~~~~~~~~~~~~~~~~~
 
-Posts are kept per port as a list in the send-descriptor table. A post for port P is linked behind P's last send that has not been fetched yet, or becomes the next send to fetch when every send of P has been fetched. A post takes one table access, and two when it is linked. Fetching a port's next send into its slice takes one access. The table makes one access per cycle, so the unit accepts at most one send every three cycles. Full rate on all four ports therefore needs sends of 12 beats or more on average per port. The next send of each port is fetched while the current one is being released, so a send boundary costs no cycle at the MAC when its segments are waiting.
+Posts are kept per port as a list in the send-descriptor table. A post for port P is linked behind P's last send that has not been fetched yet, or becomes the next send to fetch when every send of P has been fetched. A post takes one table access, and two when it is linked. Fetching a port's next send into its slice takes one access. The table makes one access per cycle, so the unit accepts at most one send every three cycles. Full rate on all four ports therefore needs sends of 12 beats or more on average per port.
+
+A fetch reads a port's next send into a staging register in 3 cycles, and starts when the send before it has left that register for the slice's prefetch slot, so a port takes at most one send every four cycles. The slice raises ``send_ready`` for single cycles, never in two cycles in a row, so when each send is made current as soon as it reaches the prefetch slot, the next one is taken five cycles after it. A port starts a new send about every five cycles, so a send boundary costs no cycle at the MAC when its segments are waiting and the send before it has six beats or more. Shorter sends leave the rest of those cycles idle. The sixth beat covers a fetch that waits up to two cycles for a post's accesses. Fetches of other ports and completions can hold a port back further when sends are short on several ports at once (see Completion).
 
 When a post and a fetch are both waiting, the table alternates between them. A post that is being linked makes its second access in the next cycle. A post to a port is never lost or linked behind a send that has already been fetched, whatever the order of posts and fetches.
 
 Connection state and register writes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each port has 512 connections of 64 bits: next sequence number (bits 31:0), IPv4 identification (47:32) and checksum seed (63:48). Software writes and reads them through CONN_SELECT, CONN_SEQ, CONN_ID_SEED and CONN_COMMAND. A state write takes a slot in the slice's stamp pipeline between two heads and is applied there in full. Heads stamped before the slot use the old state, and heads stamped after it use the written state as their start. Which heads that are in flight come before the slot is free, so a write to a connection in use places one break in the chain of sequence numbers, after which the chain continues from the written value. A state read returns the state as of its slot, including every head stamped before it. The connection state is kept across both resets.
+Each port has 512 connections of 64 bits: next sequence number (bits 31:0), IPv4 identification (47:32) and checksum seed (63:48). Software writes and reads them through CONN_SELECT, CONN_SEQ, CONN_ID_SEED and CONN_COMMAND. A state write takes a slot in the slice's stamp pipeline between two heads and is applied there in full. Heads stamped before the slot use the old state, and heads stamped after it use the written state as their start. A head in flight can come before or after the slot. Heads whose first beat reaches the MAC more than eight beats of the port after the write's response use the written state, because the beats between the stamp and the MAC port never exceed the EGRESS_DEPTH (8) credits of the slice's read-out, and the response comes after the slot. A write to a connection in use therefore places one break in the chain of sequence numbers, after which the chain continues from the written value. A state read returns the state as of its slot, including every head stamped before it. The connection state is kept across both resets.
 
 Register file
 -------------
 
-The register file is on axil_clk. Unmapped and unaligned addresses (the full 12 bits are decoded) read as 0 with DECERR, and writes to them have no effect and respond DECERR. Writes to read-only registers have no effect and respond OKAY. Byte strobes apply to every writable register.
+The register file is on axil_clk. Unmapped and unaligned addresses (the full 12 bits are decoded) read as 0 with DECERR, and writes to them have no effect and respond DECERR. Writes to read-only registers have no effect and respond OKAY. Byte strobes apply to every writable register. Bits that the table does not list read as 0, and writes to them have no effect.
 
 =======  ===================  ======  ==========  ======================================================
 Offset   Name                 Access  Reset       Fields
@@ -205,14 +219,14 @@ Offset   Name                 Access  Reset       Fields
 
 port_enable[N] low stops the crossbar from granting new segments to port N. A segment that is being taken completes. Sends are still fetched and completions still given.
 
-A CONN_COMMAND write responds only when the slice access has been made, so after a read command's response CONN_SEQ and CONN_ID_SEED hold the state read. CONN_COMMAND acts only when the written value, after the byte strobes, is exactly 1 or 2, and other values have no effect.
+A CONN_COMMAND write responds only when the slice access has been made, so after a read command's response CONN_SEQ and CONN_ID_SEED hold the state read. The access waits for a cycle without a head in the slice's stamp pipeline, and a waiting access stops new segments from being released. The response can therefore be transferred 12 cycles after the edge that takes the write's later channel when no head is in flight on the port, and at most 16 cycles after it under an unbroken stream of heads. CONN_COMMAND acts only when the written value, with unstrobed bytes taken as 0, is exactly 1 or 2, and other values have no effect. A read of CONN_COMMAND returns 0 with OKAY.
 
 Status bits are set in the core domain and cleared by writing 1. When an event and a clear meet in one cycle, the bit stays set. A counter read returns its value before or after an update in the same cycle, and a counter never loses an update. Status bits and counters are cleared by a core reset.
 
 Accesses
 ~~~~~~~~
 
-The write address and write data channels are taken independently into one holding register each. The write is made when both are held, and its response follows. One write and one read can be in progress at once. A read and a write of one register in the same axil_clk cycle return the value before the write.
+The write address and write data channels are taken independently into one holding register each. The write is made when both are held, and its response follows. While a write waits for its response, the holding registers can take the next write, which is made after that response. Reads have a holding register of their own and go on independently of writes. A read whose address is taken at the edge that takes a write's later channel returns the value before that write, unless an earlier read response is still waiting. A read taken after the write's response returns the written value. In between, either value may be returned.
 
 Resets
 ------
@@ -222,7 +236,7 @@ Both resets are asserted and released through two-stage synchronizers on their o
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-Let E be the first core edge that samples ``rst_n`` low, and R the first that samples it high again. The top's core logic takes its reset values at edges E + 4 to R + 3 and runs normally from edge R + 4. The slices take their reset values at edges E + 5 to R + 4 and run normally from edge R + 5. A core reset clears the datapath, the tracker and buffer allocation, the sends and descriptor valid bits, the port lists, the credits, and the status bits and counters. Because the ports are registered, ``s_engN_tready`` and ``s_post_ready`` are low at edges E + 4 to R + 4, ``m_cpl_valid`` at edges E + 5 to R + 4 and ``m_macN_tvalid`` at edges E + 6 to R + 5, so no transfer happens at those edges. Segments and posts that were in progress are lost, and the scheduler must post its sends again. Connection state and the register file's settings are kept.
+Let E be the first core edge that samples ``rst_n`` low, and R the first that samples it high again. The top's core logic takes its reset values at edges E + 4 to R + 3 and runs normally from edge R + 4. The slices take their reset values at edges E + 5 to R + 4 and run normally from edge R + 5. A core reset clears the datapath, the tracker and buffer allocation, the sends and descriptor valid bits, the port lists, the credits, and the status bits and counters. Because the ports are registered, ``s_engN_tready`` and ``s_post_ready`` are low at edges E + 4 to R + 4 and rise again at edge R + 5, ``m_cpl_valid`` at edges E + 5 to R + 4 and ``m_macN_tvalid`` at edges E + 6 to R + 5, so no transfer happens at those edges. Segments and posts that were in progress are lost, and the scheduler must post its sends again. Connection state and the register file's settings are kept. The kept state includes every head stamped before the reset, also those that had not reached the MAC, so after a core reset in traffic the scheduler writes the state of each connection in use again (CONN_COMMAND 1) or posts with seq_load.
 
 ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` fall at the first axil_clk edge at or after E + 2, so no AXI4-Lite transfer happens at edges E + 4 to R + 4. They rise again within four axil_clk cycles after R + 5. An access that was accepted before its ready fell and waits for the core domain (a CONN_COMMAND, or a read of STATUS, DROPS_N or POST_ERRORS) completes with SLVERR. Other accesses complete normally.
 
@@ -266,6 +280,7 @@ send_count               in     9
 send_seq_load            in     1
 send_seq                 in     32
 done_valid               out    1       one cycle for each send whose last beat has reached the MAC
+done_taken               in     1       one cycle for each of the port's completions transferred on ``m_cpl``
 mac_tvalid               out    1       egress
 mac_tready               in     1
 mac_tdata                out    256
@@ -285,4 +300,4 @@ scan_in                  in     28
 scan_out                 out    28
 =======================  =====  ======  ==========================================================
 
-The credits that a slice returns for one segment are one entry and ceil(L / 8) + 1 stripes, where L = ceil(frame_len / 32), whether the segment was dropped or read out. ``in_expect_send`` and ``in_expect_index`` give the expected key, and ``in_expect_valid`` is low while the slice has no current send.
+The credits that a slice returns for one segment are one entry and ceil(L / 8) + 1 stripes, where L = ceil(frame_len / 32), whether the segment was dropped or read out. ``in_expect_send`` and ``in_expect_index`` give the expected key, and ``in_expect_valid`` is low while the slice has no current send. ``done_taken`` is driven by a register in tso_top, with one stage more for u_slice0 to match the extra register stage on port 0's segment path, so that a head and a completion keep in the slice the order in which they met at the top's ports.

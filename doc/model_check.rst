@@ -12,7 +12,7 @@ The model has two ports and two engines. The scheduler posts each port's sends i
 
 The crossbar decides admission from its credit counts and from its copy of the expected key. The copy follows the slice's key after any delay, which covers the lag of up to four cycles. A head that the copy marks as expected needs one entry and its own stripes, and any other head must leave one entry and the reserve free. A granted head is taken by the slice in the same step, where the drop rules are applied or an entry and stripes are taken. The input stays busy until the last beat. The slice releases the waiting entry that matches its expected key, one read at a time per port, and the read ends only after the segment's last beat has been written. Credits of a finished read or of a dropped segment return to the crossbar after any delay. The last segment of a send gives a done to the top, which gives the completions.
 
-An engine fault puts a faulty copy ahead of a segment of the same send on the same engine, where it must arrive before its send can complete. The copy repeats a released segment (late), repeats a segment that is waiting or being read (duplicate), or carries index ``count`` of the current or prefetched send (range). At most one copy is sent in a run.
+An engine fault puts a faulty copy ahead of a segment of the same send on the same engine, where it must arrive before its send can complete. The copy repeats a released segment, also one that is still being read (late), repeats a waiting segment (duplicate), or carries index ``count`` of the current or prefetched send (range). At most one copy is sent in a run.
 
 =================================  ======================================  ======================================
 Quantity                           Design                                  Model
@@ -85,7 +85,7 @@ No run found an error, and every cover was reached. The covers of the segment pr
 Rules taken by the models
 -------------------------
 
-The models rest on these rules, which the Interface chapter does not state.
+The models rest on these rules.
 
 .. list-table::
    :header-rows: 1
@@ -98,9 +98,9 @@ The models rest on these rules, which the Interface chapter does not state.
    * - Window
      - Only the expected segment itself is exempt from the window. A faulty copy counts until it is dropped, also one that carries the expected key (counterexample 2).
    * - Window
-     - A segment that has been released does not count, even while it is still being read, because its read ends without the engines.
+     - The model also lets the engines leave a released segment out of the window while it is being read. That adds refusals (window_overrun) but never a loss or a deadlock.
    * - Admission and drops
-     - A segment with an index at or above the count of a send that is neither current nor prefetched is admitted and waits, holding its entry and stripes until a core reset. The model sends range copies of the current and prefetched sends only.
+     - A segment with an index at or above the count of a send that is neither current nor prefetched is admitted and waits until its send's last segment has been released, and is then dropped as range. The model sends range copies of the current and prefetched sends only, so that later drop is outside the model.
    * - Connection state and register writes
      - The macro write of a head or register write is made at the edge that ends its carry cycle, the edge that also loads the forward register. A write one cycle later needs a second bypass from the word being written (counterexample 4).
    * - Connection state and register writes
@@ -111,7 +111,7 @@ Two other forms of the pipeline were checked and passed. A forward register that
 What the models leave out
 -------------------------
 
-The segment protocol model leaves out the third and fourth ports and engines, the names of tracker entries and stripes (they are counted, so free lists are not checked), beat timing inside a segment, pauses and length errors, port_enable, the status bits and counters, resets and the register file. The send-descriptor table is a list per port without its accesses. Send ids are never reused and no post is discarded. The crossbar grants and completions may take any order, so starvation under round robin is not checked. At most one faulty copy is sent in a run, and never one that could arrive after its original had been read and its send completed. A run with two copies in turn passed with 1,122,656 states in 180 s and was left out of ``make model`` for its time.
+The segment protocol model leaves out the third and fourth ports and engines, the names of tracker entries and stripes (they are counted, so free lists are not checked), beat timing inside a segment, pauses and length errors, port_enable, the status bits and counters, resets and the register file. The send-descriptor table is a list per port without its accesses. Send ids are never reused and no post is discarded. The crossbar grants and completions may take any order, so starvation under round robin is not checked. At most one faulty copy is sent in a run, and it always arrives before its send's last segment has been released, so the late drop of a copy of a retired send is not checked. A run with two copies in turn passed with 1,122,656 states in 180 s and was left out of ``make model`` for its time.
 
 The carry pipeline model leaves out the checksums and the checksum seed, the positions of the stamped fields, the stages between release and the read address, the register access handshake and the resets. The payload buffer's write path and its one-beat hold register are in neither model.
 
