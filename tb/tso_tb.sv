@@ -2220,13 +2220,102 @@ module tso_tb;
     wait_completed(filler);
   endtask
 
+  // seven waiting segments of 56 beats and then the expected one, which take every stripe of the port
+  task automatic fill_buffer(int port, int conn);
+    tso_send filler;
+    longint deadline;
+    int taken;
+    filler = new_send(port, conn, 8);
+    for (int i = 0; i < 8; i++)
+      filler.segments.push_back(make_segment(filler, i, MAX_FRAME_BEATS));
+    post_planned(filler);
+    wait_accepted(filler);
+    tick(40);
+    for (int i = 7; i >= 1; i--)
+      force_segment(i % 3, filler.segments[i]);
+    deadline = cycle + 1000;
+    do begin
+      tick();
+      taken = 0;
+      for (int i = 1; i <= 7; i++)
+        if (filler.segments[i].sent)
+          taken++;
+    end while (taken < 7 && cycle < deadline);
+    if (taken < 7)
+      fail($sformatf("port %0d took %0d of 7 waiting 56-beat segments", port, taken));
+    force_segment(3, filler.segments[0]);
+    wait_completed(filler);
+  endtask
+
+  // Twenty segments beyond the count wait in entries 0 to 19 before their send is posted, so that the
+  // drops after its last release come one a cycle. A full buffer before them hands them stripes from
+  // all over the buffer, and one after them shows any stripe that came back wrong.
+  task automatic range_many(int port);
+    tso_send send;
+    tso_segment strays[$];
+    note($sformatf("port %0d: twenty segments beyond the count given before their send is posted", port));
+    fill_buffer(port, feed_conns[port][3]);
+    send = new_send(port, feed_conns[port][3], 2);
+    for (int i = 0; i < 2; i++)
+      send.segments.push_back(make_segment(send, i, 1));
+    for (int i = 0; i < 20; i++)
+      strays.push_back(stray_segment(send, 2 + i, 1));
+    foreach (strays[i])
+      force_segment((port + i) % PORTS, strays[i]);
+    foreach (strays[i])
+      wait_sent(strays[i]);
+    tick(20);
+    post_planned(send);
+    wait_accepted(send);
+    force_segment(port, send.segments[1]);
+    force_segment((port + 1) % PORTS, send.segments[0]);
+    wait_completed(send);
+    tick(40);
+    foreach (strays[i])
+      model.drop_counted(port);
+    model.event_must(port, STATUS_RANGE);
+    check_register(REG_DROPS + 4 * port);
+    check_register(REG_STATUS);
+    fill_buffer(port, feed_conns[port][3]);
+  endtask
+
+  // Five sends released in full wait for their completions, so copies are checked against every
+  // place of the slice's list of retired sends.
+  task automatic retired_copies(int port);
+    tso_send held[$];
+    note($sformatf("port %0d: copies of five sends that wait for their completions", port));
+    cpl_hold = 1;
+    for (int k = 0; k < 5; k++)
+      held.push_back(plan_send(port, feed_conns[port][4], 1, 2, 2, 0));
+    foreach (held[k])
+      wait_accepted(held[k]);
+    foreach (held[k])
+      force_segment((port + k) % PORTS, held[k].segments[0]);
+    foreach (held[k])
+      wait_retired(held[k].segments[0]);
+    tick(20);
+    for (int k = 4; k >= 0; k--)
+      force_segment((port + k + 1) % PORTS, drop_copy(held[k].segments[0]));
+    tick(100);
+    foreach (held[k])
+      model.drop_counted(port);
+    model.event_must(port, STATUS_LATE);
+    check_register(REG_DROPS + 4 * port);
+    check_register(REG_STATUS);
+    cpl_hold = 0;
+    foreach (held[k])
+      wait_completed(held[k]);
+  endtask
+
   // a connection for each case, so that a wrong segment does not move the others' sequence numbers
   task automatic test_send_reuse();
-    setup_connections(3);
+    setup_connections(5);
     for (int p = 0; p < PORTS; p++) begin
       range_before_post(p);
       copy_after_read(p);
       range_in_stall(p);
+      range_many(p);
+      retired_copies(p);
       settle();
       check_counters();
       clear_status();
