@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, each time by readers who had no part in it and worked concrete cases through the plan. Rows R1 to R11 come from the first review and rows S1 to S5 from the second. Rows C1 to C7 come from a third review, of the clock structure and of TRACKER_ENTRIES at 32, which the plan gained after the RTL freeze. Each row gives the failing case in short, its severity, the fix now in the specification, and the test or run that covers it. Bench runs are named by their plusargs, and the protocol models are described in the chapter on model checking.
+The plan was reviewed twice before design work, each time by readers who had no part in it and worked concrete cases through the plan. Rows R1 to R11 come from the first review and rows S1 to S5 from the second. Rows C1 to C7 come from a third review, of the clock structure and of TRACKER_ENTRIES at 32, which the plan gained after the RTL freeze. Rows D1 and D2 are faults found in the signed-off design of release 1.1, each shown by a failing case, and mended after the RTL freeze. Each row gives the failing case in short, its severity, the fix now in the specification, and the test or run that covers it. Bench runs are named by their plusargs, and the protocol models are described in the chapter on model checking.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +36,7 @@ The plan was reviewed twice before design work, each time by readers who had no 
      - Three table accesses per send limit one-segment sends of 256 bytes to 181 Gb/s per slice.
      - medium
      - The specification states the bound (12 beats per send on average for full rate), and the next send of each slice is prefetched.
-     - bench runs test=workload and test=posts
+     - bench runs test=workload and test=posts,send_reuse
    * - R6
      - With rst_n held, an AXI4-Lite write to connection state is either accepted and lost or held for the whole reset.
      - high
@@ -76,7 +76,7 @@ The plan was reviewed twice before design work, each time by readers who had no 
      - A post linked behind a tail that has already been fetched is never started, and a post that writes the link of a retired and reused slot overwrites another port's descriptor.
      - high
      - A post is linked only behind a send that has not been fetched. A fetch of the tail marks the port's list empty at issue, so the next post becomes the next send to fetch.
-     - bench run test=posts
+     - bench run test=posts,send_reuse
    * - S3
      - An offer of each head to the slice before the grant costs a round trip of at least two cycles per segment, which gives at most 261 Gb/s with 48-beat frames.
      - high
@@ -115,15 +115,25 @@ The plan was reviewed twice before design work, each time by readers who had no 
    * - C5
      - The builder's skew figure counts the slices' clock pins without their insertion delay, so a bound of 100 ps on it could never be met and would pull the slices' pins late.
      - low
-     - The builder applies the bound to the registers (its report of register skew gives 168.5 ps over all ways and edges in T18, derates included, against the plan's 100 ps, an open item) and still balances the slices' pins with their insertion delay. The bound stays, and its figure is read from the groups report and that report, not from the builder's summary line.
+     - The builder applies the bound to the registers (its report of register skew gives 143.8 ps over all ways and edges in T19, derates included, against the plan's 100 ps, an open item) and still balances the slices' pins with their insertion delay. The bound stays, and its figure is read from the groups report and that report, not from the builder's summary line.
      - clock tree stage log of the top
    * - C6
      - The pin table still counted clk among the slice's 676 west pins.
      - low
-     - The table gives 675 west pins and clk alone on the south edge, and the floorplan check holds clk to the south edge.
+     - The table counts clk alone on the south edge, apart from the west pins, and the floorplan check holds clk to the south edge.
      - make slice-check and slice-check-final (pin sides)
    * - C7
      - scan_en is constant in every sign-off mode, so its change between shift and capture is timed in none.
      - low
      - No change. Every layout stage times the scan_en and test_mode trees to 3,000 ps, half of the 6 ns that the 10 ns scan clock leaves after the tester's 40%, so the two levels' trees add up within it.
      - layout stage reports; scan shift simulations of both levels
+   * - D1
+     - A segment kept in the tracker is released as a segment of a later send of its id. A range segment given before its send is posted waits and leaves as segment 5 of the id's next use with count 8, a copy of a one-segment send given after both its beats were read leaves as the next use's segment 0, and a range segment of a send held in the table by six waiting completions keeps an entry and 2 stripes, so a window of 28 waiting segments is refused. In each case the next use's own segment is then dropped as a duplicate.
+     - high
+     - Each slice keeps the sends that it has released in full until the top reports their completion on the new input done_taken, and drops their heads as late. A segment beyond its send's count that came before the send was fetched is marked when the send's last segment is released, leaves the match and the duplicate check, and is dropped as range with its entry and stripes returned. The Interface chapter states when each is dropped.
+     - bench run test=posts,send_reuse (cases A, B and C on every port), which fails on the RTL of release 1.1
+   * - D2
+     - cfg_ready, cfg_rvalid and cfg_rdata reach the top's registers only through the state bridge's 4:1 select at the middle of the stack, which takes about 45% of the period, while the slice was signed off with a quarter on the top's side, so a slice that passes its own sign-off can fail the top.
+     - medium
+     - The slice's constraints and both slice sign-off configurations give these three outputs 45% outside. cfg_event enters a register beside the slice and keeps the quarter.
+     - slice sign-off timing at both periods; the top's sign-off and flat timing

@@ -22,21 +22,21 @@ tso_slice  4 (u_slice0 to u_slice3)   ingress, reorder tracker, payload buffer, 
 
 That is about 124,000 placed cells and 50 macros. The tracker size TRACKER_ENTRIES (32 planned, 16 to 48 accepted) is the sizing parameter, in the package tso_pkg. It is set to 32, the planned size. No more than 30 entries can be in use at once (run record Surviving mutants), so entries above 32 would only add cells.
 
-The routed levels place more cells than that estimate. In the layouts S12 and T18 (``scripts/cell_breakdown.py`` on their final DEFs and synthesized netlists) they come from these sources:
+The routed levels place more cells than that estimate. In the layouts S13 and T19 (``scripts/cell_breakdown.py`` on their final DEFs and synthesized netlists) they come from these sources:
 
 =====================  =============  =============
 Source                 tso_slice      tso_top own
 =====================  =============  =============
-synthesis, placed      25,413         31,644
-clock tree             439            493
-port buffers           563            2,757
-hold buffers           694            4,162
-other repair           5,392          6,965
-standard cells         32,501         46,021
-taps                   4,817          12,868
+synthesis, placed      26,580         29,818
+clock tree             363            506
+port buffers           509            2,809
+hold buffers           740            4,456
+other repair           5,304          8,521
+standard cells         33,496         46,110
+taps                   4,817          13,024
 =====================  =============  =============
 
-The whole design therefore places 176,025 standard cells besides 32,136 taps. The top's own synthesized netlist (32,345 cells) is twice the planned 16,000, because the engine skid buffers, the crossbar's per-slice registers and the descriptor valid bits alone are about 7,000 flip-flops. Most of the other repair at both levels comes from the repair passes of timing-driven global placement, which are kept, and from setup repair at placement. The hold buffers of the top are mostly on the engine inputs, whose minimum input delay of 0 counts from the reference register's early arrival while the capturing register takes its late one (run record Clock structure and added cells).
+The whole design therefore places 180,094 standard cells besides 32,292 taps. The top's own synthesized netlist (32,241 cells) is twice the planned 16,000, because the engine skid buffers, the crossbar's per-slice registers and the descriptor valid bits alone are about 7,000 flip-flops. Most of the other repair at both levels comes from the repair passes of timing-driven global placement, which are kept, and from setup repair at placement. The hold buffers of the top are mostly on the engine inputs, whose minimum input delay of 0 counts from the reference register's early arrival while the capturing register takes its late one (run record Clock structure and added cells).
 
 Data path
 ---------
@@ -144,7 +144,7 @@ scan and test_mode     40%     4 ns in test modes  not critical
 
 Every port of either level is registered next to its pin, except the clock, the resets, s_axil_aclken and the scan ports, so the time left inside covers one register's clock-to-output or setup and the wire to the pin.
 
-The slice's pins toward the top's registers take a quarter of the period on the top's side, which covers a register's clock-to-output, the wire and the skew between the two levels' trees. The slice's MAC pins run on to the top's MAC ports, whose budget is 45%, so the slice times them with 55% outside. The top keeps 10% for its port buffer, the wire across the edge strip and the skew between the levels, which is 94 ps at 941 ps and 91 ps at 909 ps. mac_tready is the one MAC pin that enters logic in the slice (the egress count and its clock gates).
+The slice's pins toward the top's registers take a quarter of the period on the top's side, which covers a register's clock-to-output, the wire and the skew between the two levels' trees. The state bridge is the exception. It gathers cfg_ready, cfg_rvalid and cfg_rdata of all four slices through a 4:1 select into its registers at the middle of the stack, so the slice times these three outputs with 45% outside, the top's share that the ECO revision measured on that path. cfg_event enters a register of the top beside the slice and keeps the quarter. The slice's MAC pins run on to the top's MAC ports, whose budget is 45%, so the slice times them with 55% outside. The top keeps 10% for its port buffer, the wire across the edge strip and the skew between the levels, which is 94 ps at 941 ps and 91 ps at 909 ps. mac_tready is the one MAC pin that enters logic in the slice (the egress count and its clock gates).
 
 Cells come from the RVT and LVT libraries. SLVT cells may take at most 25% of each level's standard cells by count (taps and fill excluded) in the base revision, so that the ECO revision stays within 35%.
 
@@ -159,7 +159,7 @@ Floorplan
 
 The block is a rectangle 1.3 times as wide as it is tall. The plan's first estimate was a die of 520 x 400 um with slices of about 380 x 90 um. The floorplan scripts derive both from the synthesized netlists, and the figures below are those of the placed runs S5 and T4 (see the run table).
 
-The slice's height is fixed at 90 um (89.91 um on the row grid), and its width follows from the slice utilization of 52% with the synthesized cell area, the scan swap, an allowance of 12% for repair and the clock tree, and the channel widths. That gives 429.35 x 89.91 um at TRACKER_ENTRIES 32 (432.97 um at 34). The top stacks the four slices on the east edge with channels of 9.93 um (at most 12 um), u_slice0 at the south, and keeps a strip of at least 6.9 um at the east edge for the MAC port buffers. The stack then moves west until every M5 supply strap of the top west of it lies at least 3 um from the slices' west edge, because the via stacks from the rails to a nearer strap hem in the slices' west pins. In T17 and T18 that is 3.5 um, and the strip is 10.4 um. The keep-out for the process and thermal monitor is the south-west corner, a fifth of the die width by a quarter of its height. The die must be wide enough for the keep-out, a strip of about 20 um for the wires into u_slice0 beside it, the slices and the MAC strip: (433.0 + 6.9 + 19.4) / (1 - 0.2) = 574 um, so the die was 574.24 x 441.72 um at 34 entries and is 569.32 x 437.94 um at 32, with the keep-out 113.9 x 109.5 um. It takes no cells and no signal wires below M6. The top's region west of the slices, about 130 um wide, holds the engine input registers along the west edge above the keep-out, the crossbar beside the slices' west edges, and the two descriptor macros in the north under the post and completion pins, as a facing MY and R0 pair. The wires to u_slice0 run through the strip between the keep-out and the slices, or over the keep-out on M6 and M7.
+The slice's height is fixed at 90 um (89.91 um on the row grid), and its width follows from the slice utilization of 52.3% with the synthesized cell area, the scan swap, an allowance of 12% for repair and the clock tree, and the channel widths. That gives 432.54 x 89.91 um at TRACKER_ENTRIES 32 with the admission repair. The utilization is set 0.3 points above 52%, so that the slice (38,890 um2) and the top (253,032 um2) stay within their die-area goals of 39,000 and 254,000 um2, which the repair's added cells broke at 52% (435.02 um). The state macros keep the offset to the 144 nm period of the M3 and M5 tracks at which their 24 nm pins are entered clean (53 nm for the west macros, 115 nm for the east ones). The top stacks the four slices on the east edge with channels of 9.93 um (at most 12 um), u_slice0 at the south, and keeps a strip of at least 6.9 um at the east edge for the MAC port buffers. The stack then moves west until every M5 supply strap of the top west of it lies at least 3 um from the slices' west edge, because the via stacks from the rails to a nearer strap hem in the slices' west pins. In T17 to T19 that is 3.5 um. The keep-out for the process and thermal monitor is the south-west corner, a fifth of the die width by a quarter of its height. The die must be wide enough for the keep-out, a strip of about 20 um for the wires into u_slice0 beside it, the slices and the MAC strip: (433.0 + 6.9 + 19.4) / (1 - 0.2) = 574 um, so the die is 573.53 x 441.18 um, with the keep-out a fifth of its width by a quarter of its height. It takes no cells and no signal wires below M6. The top's region west of the slices, about 130 um wide, holds the engine input registers along the west edge above the keep-out, the crossbar beside the slices' west edges, and the two descriptor macros in the north under the post and completion pins, as a facing MY and R0 pair. The wires to u_slice0 run through the strip between the keep-out and the slices, or over the keep-out on M6 and M7.
 
 Pin counts by edge
 ~~~~~~~~~~~~~~~~~~
@@ -171,13 +171,13 @@ top, west     four engines of 381 signals                                 1,524
 top, east     four MAC streams of 291 signals                             1,164
 top, north    clk, rst_n, post (98), completion (34), AXI4-Lite (108),    520
               scan_en, test_mode, scan_in and scan_out (276)
-slice, west   ``in_`` (406 with credits and expected key), ``send_``      675
-              (64), ``done_`` (1), ``cfg_`` (145), rst_n and scan (60)
+slice, west   ``in_`` (406 with credits and expected key), ``send_``      676
+              (64), ``done_`` (2), ``cfg_`` (145), rst_n and scan (60)
 slice, south  clk, at mid-length                                            1
 slice, east   ``mac_`` (291)                                              291
 ============  ==========================================================  =======
 
-The west edge of the top has 331 um above the keep-out, which is 6,900 M4 tracks at 48 nm, so the engine pins take about one track in four on M4 and M6. The west edge of a slice has 89.9 um, or 1,873 M4 tracks, for 675 pins.
+The west edge of the top has 331 um above the keep-out, which is 6,900 M4 tracks at 48 nm, so the engine pins take about one track in four on M4 and M6. The west edge of a slice has 89.9 um, or 1,873 M4 tracks, for 676 pins.
 
 Inside a slice
 ~~~~~~~~~~~~~~
@@ -201,6 +201,6 @@ Scan chains hold at most 400 flip-flops and stay inside their level. Each slice 
 RTL freeze
 ----------
 
-The RTL is frozen at commit b558331, the state of ``rtl/`` on which both levels were routed and run through sign-off. The last change before the freeze only armed the assertions at the first reset, which the netlist simulations from random states called for. A later change to ``rtl/`` needs a reason from a sign-off report, a review or a failing test, and its run record names that reason. The ECO revision at 909.091 ps leaves the RTL as it is.
+The RTL is frozen at commit ce78136, the state of ``rtl/`` on which both levels were last routed and signed off. A change to ``rtl/`` needs a reason from a sign-off report, a review or a failing test, and its run record names that reason. The ECO revision at 909.091 ps leaves the RTL as it is.
 
-The freeze moved to commit c40b043, which sets TRACKER_ENTRIES from 34 to 32. The reason is a review of the plan, which found that no more than 30 entries can be in use at once (section Data path, and the run record Surviving mutants), so the two entries above the planned 32 only added cells, while the whole design lies far above its estimate. The bench, coverage and mutation checks at both levels gave the same results at 32 entries.
+The freeze was first set at commit b558331, after the assertions were armed at the first reset, and moved to c40b043 with TRACKER_ENTRIES set from 34 to 32, because no more than 30 entries can be in use at once (section Data path). It moved to ce78136 for the repair of row D1 of the design review, in which a segment kept in the tracker was released in a later send of its id: the slices keep their retired sends until their completion (slice input done_taken) and drop kept segments beyond their send's count. The failing cases are the bench run test=posts,send_reuse (run record Kept segments and send id reuse).

@@ -498,3 +498,63 @@ Every run that reached a saved stage and decided something is listed here, newes
      - 6,861
      - 68.1%
      - :doc:`whole_signoff`
+   * - S13 trials
+     - tso_slice
+     - admission repair (a4170a5, then ce78136), slice at 52%, with and without global-route derating and the state macros' track offset
+     - detailed route; the router stopped with 39 to 1,517 faults in six attempts, none with both fixes
+     - not recorded
+     - not recorded
+     - not recorded
+     - none
+     - 39 to 1,517
+     - not recorded
+     - 52%
+     - :doc:`send_id_reuse`
+   * - S13
+     - tso_slice
+     - ce78136; state macros on the track offset of S12, global routing derated by 0.15, 52.3%
+     - GDS; whole sign-off (``--record``): PASS, 28 checks
+     - +59.0
+     - 0
+     - +4.3
+     - none
+     - 0
+     - 6,145
+     - 52.6%
+     - :doc:`whole_signoff`
+   * - SE6
+     - tso_slice
+     - ECO revision at 909.091 ps on S13
+     - GDS; whole sign-off (``--record``): PASS, 29 checks
+     - +26.9
+     - 0
+     - +4.3
+     - none
+     - 0
+     - 6,145
+     - 52.6%
+     - :doc:`whole_signoff`
+   * - T19
+     - tso_top
+     - ce78136, on the views of S13
+     - GDS; whole sign-off (``--record``): PASS, 29 checks
+     - +12.8
+     - 0
+     - +4.9
+     - none
+     - 0
+     - 6,754
+     - 68.1%
+     - :doc:`whole_signoff`
+   * - TE8
+     - tso_top
+     - ECO revision at 909.091 ps on T19 with the views of SE6
+     - GDS; whole sign-off (``--record``): PASS, 30 checks
+     - +24.0
+     - 0
+     - +8.7
+     - none
+     - 0
+     - 6,761
+     - 68.1%
+     - :doc:`whole_signoff`

@@ -52,3 +52,9 @@ slice, control     19 of 20 (95%)        19 of 20 (95%)
 =================  ====================  ====================
 
 The top's survivors are 4, 20, 90 and 92, and the slice's are still 6 and 94.
+
+After the admission repair
+--------------------------
+
+The repair added logic to the slice, so the mutation check drew a new set of 30 and 20 mutants there. In the sign-off run of S13 it caught 28 of 30 and 19 of 20 (93.3% and 95%). Survivor 7 (the carry's ``forward_valid`` stuck at 1) is the mutant listed as slice 6 above, and 94 is the same as before. Survivor 25 loses bit 5 of one tracker entry's first stripe when a kept segment is dropped. The test ``send_reuse`` drops kept segments from entries 0 to 19 with stripes from all over the buffer, and a hand-built copy that loses the bit in every entry fails it (``MAC 0: port 0 send 815 index 2 beat 0 byte 0 (payload): 09, expected 70``), so the surviving mutant most likely sits in an entry from 20 up, which no kept segment of the bench reaches. A test with 27 kept segments set STATUS.window_overrun (README, Open items) and was not kept, so survivor 25 stays open. The top's check caught 28 of 30 and 18 of 20 (93.3% and 90%) in T19, with the survivors 4, 20, 90 and 92 as before.
+

@@ -1,7 +1,7 @@
 Whole sign-off runs of both revisions
 =====================================
 
-This record holds the whole runs of the sign-off command on the final layouts of both revisions: S9 and T14 at 941.176 ps, SE2 and TE4 at 909.091 ps, then, once the fill had become decap cells, S10 and T16 at 941.176 ps and SE3 and TE5 at 909.091 ps, then those of release 1.1, S12 and T18 at 941.176 ps and SE5 and TE7 at 909.091 ps, and the project's own checks on them. All were built from committed files in empty build folders.
+This record holds the whole runs of the sign-off command on the final layouts of both revisions: S9 and T14 at 941.176 ps, SE2 and TE4 at 909.091 ps, then, once the fill had become decap cells, S10 and T16 at 941.176 ps and SE3 and TE5 at 909.091 ps, then those of release 1.1, S12 and T18 at 941.176 ps and SE5 and TE7 at 909.091 ps, then those of the admission repair, S13, T19, SE6 and TE8, and the project's own checks on them. All were built from committed files in empty build folders.
 
 Runs in an earlier build folder (commit 0a29736)
 ------------------------------------------------
@@ -210,6 +210,43 @@ tso_top_eco            TE7         SIGNOFF PASS, 31 checks      17 of 17 figures
 =====================  ==========  ===========================  ======================================
 
 All 26 steps of ``build/signoff/summary.txt`` passed (``runs/signoff/release_summary.txt``). The figures are those of the record run above.
+
+Record run of the admission repair
+----------------------------------
+
+A clone of commit 78a6885 was made in a new, empty build folder, and ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran in it as one command on eight cores from 08:58. It rebuilt both levels from the RTL to GDS and ran the ECO rounds in 9 minutes, and renewed all four configurations' rows of ``runs/signoff.csv``. A first attempt at commit bb5e4bb, at 52% slice utilization, was stopped after its slice run failed the slice's die-area goal (39,113 against 39,000 um2, the slice 435.02 um wide). The top's die would have been 576.34 x 443.34 um, over its goal of 254,000 um2 too. A CI run (``.ci/run`` on a clean clone of 78a6885 with an empty HOME) went beside the slices' runs and passed in 20 minutes.
+
+=====================  ==========  ===========================
+Configuration          Layout      Verdict
+=====================  ==========  ===========================
+tso_slice              S13         SIGNOFF PASS, 28 checks
+tso_slice_eco          SE6         SIGNOFF PASS, 29 checks
+tso_top                T19         SIGNOFF PASS, 29 checks
+tso_top_eco            TE8         SIGNOFF PASS, 30 checks
+=====================  ==========  ===========================
+
+All 26 steps of ``build/signoff/summary.txt`` passed, each project check with its bad input. The command ended at 11:57, after 2 h 58 min. Excerpts of the four runs are in ``runs/signoff/`` and the step results in ``runs/signoff/record_summary.txt``.
+
+Figures of the record run, per mode and corner (slack in ps; flat timing is the top with four copies of its revision's slice):
+
+=============================  ==========================  ==========================  ==========================  ==========================
+Figure                         tso_slice (S13)             tso_top (T19)               tso_slice_eco (SE6)         tso_top_eco (TE8)
+=============================  ==========================  ==========================  ==========================  ==========================
+period                         941.176                     941.176                     909.091                     909.091
+setup func SS / TT / FF        +59.0 / +163.0 / +213.9     +12.8 / +150.1 / +205.3     +26.9 / +149.0 / +199.4     +24.0 / +134.0 / +173.2
+setup shift, capture SS        +4139.7                     +4572.0                     +4141.0                     +4571.9
+hold func SS / TT / FF         +27.8 / +15.4 / +4.3        +20.4 / +13.2 / +5.0        +23.9 / +15.4 / +4.3        +22.4 / +18.5 / +10.1
+hold shift, capture SS/TT/FF   +27.8 / +15.4 / +4.3        +21.7 / +11.8 / +4.9        +23.9 / +15.4 / +4.3        +23.7 / +18.5 / +8.7
+flat setup SS, hold FF         not applicable              +12.3, +4.3                 not applicable              +26.7, +4.3
+clock slew TT                  33.4                        37.3                        33.4                        37.3
+power (mW)                     94.1                        420.0 in all                96.5                        431.0 in all
+static IR drop, worse rail     0.84%                       0.53%                       0.87%                       0.55%
+bench a slice                  272.0 Gb/s, 7 cycles        272.0 Gb/s, 7 cycles        281.6 Gb/s, 7 cycles        281.6 Gb/s, 7 cycles
+instances changed, SLVT        none, 0%                    none, 0%                    36 (0.09%), 0.1%            208 (0.35%), 0.2%
+router, DRC violations         0, 0                        0, 0                        0, 0                        0, 0
+=============================  ==========================  ==========================  ==========================  ==========================
+
+The worst setup path of T19 runs from ``g_engine[3].u_input.beat_valid`` to ``g_engine[1].u_input.main_beat[238]`` (+12.8 ps), and its worst hold path at FF from ``s_eng3_tuser[29]`` to ``g_engine[3].u_input.skid_beat[318]``. The slice's state-access outputs keep +93.2 ps at their 45% budget in S13 (``cfg_rdata[44]``). The boundary comparison of T19's 40 worst paths into and out of the slices gave flat minus hierarchical -14.7 ps on average, -37.8 ps at the least and +1.8 ps at the most. Placed standard cells: 33,496 in the slice and 46,110 in the top (180,094 in the whole design) besides 4,817 and 13,024 taps. The layouts of this clean build are not those of the same commit built in the working build folder beside other jobs (the slice there had 1,145 hold cells against 740), so a layout repeats only when built alone. Clock network power was not taken from this run.
 
 Not run
 -------

@@ -1,0 +1,60 @@
+Kept segments and send id reuse
+===============================
+
+Release 1.1 could release a segment kept in the tracker as a segment of a later send of its id. Three cases showed it, on both TRACKER_ENTRIES 32 and 16. A range segment given before its send was posted waited, and left as segment 5 of the id's next use with count 8. A copy of a one-segment send, given after both its beats had been read and before its completion, left as the next use's segment 0. A range segment of a send that six waiting completions held in the table kept an entry and 2 stripes, so a window of 28 waiting 3-beat segments was refused. In each case the next use's own segment was then dropped as a duplicate.
+
+Cause and fix
+-------------
+
+The slice applied the late and range rules only against the current and prefetched keys when a head arrived, and inserted every other head. Nothing removed a waiting entry when its send ended, and an entry matched on send id and index alone. In the second case the copy came after its send had left the current slot and its original had been retired, so it met no rule.
+
+Each slice now keeps the sends that it has released in full, in release order, until the top reports their completion on the new input ``done_taken``. tso_completion drives it from the transfer on ``m_cpl``, one stage later for u_slice0 to match the extra stage on port 0's segment path. A head of such a retired send is dropped as late. The list holds eight sends, against at most four in the top's completion queue, two in its output stages and the completions still on their way to the slice. When the current send's last segment is released, every other waiting entry of that send holds a segment at or above its count. Such an entry leaves the match and the duplicate check, and is dropped as range once all its beats are written, one a cycle, in a cycle with no head at the slice and an idle reader with nothing matched. Its entry and stripes return with the drop. The tracker keeps each segment's last stripe for that. A first form compared every entry with the prefetched send's id and count. It took 645 more cells and was replaced.
+
+The slice's state-access outputs were also signed off with a quarter of the period on the top's side, while the state bridge reaches them through its 4:1 select at the middle of the stack. They now have 45% outside in the slice's constraints and in both slice sign-off configurations.
+
+Tests
+-----
+
+The bench test ``send_reuse`` runs after ``posts`` in the eighth bench entry, because the sign-off command takes at most twelve runs. On every port it gives the three cases above, then twenty range segments of one send before its post (entries 0 to 19, dropped one a cycle after the send's last release), between two passes that fill every stripe of the port with 56-beat segments, and copies of five sends that wait for their completions, which reach every place of the list of retired sends. The last two cases were added for four mutants that survived the mutation check in the new logic: a wrong place of the list read at a compare, the scrubbed chain's first stripe with entry 31 selected or with bit 5 lost, and two entries selected at once by the drain. Without them the slice's check caught 25 of 30 (83.3%, under the bar of 85%). With the twenty range segments and one fill after them it caught 28 of 30, and the bit-5 mutant still lived, because the kept segments had taken stripes below 32 only. A hand-built copy of that mutant showed it (every scrubbed stripe at most 22). The fill before them hands out stripes above 31, and the copy then fails with ``MAC 0: port 0 send 815 index 2 beat 0 byte 0 (payload): 09, expected 70``. On the RTL of release 1.1 the test fails, for example ``read of DROPS_0 gives 00000000, expected 00000001`` after case A, and the kept segment leaves as segment 5 of the next use.
+
+Layout
+------
+
+With the repair's added cells the slice's die grew from 429.35 to 435.02 um, and the state macros moved off the offset to the vertical tracks at which their 24 nm pins had been entered clean. The detailed router then stopped with faults that it could not close, at different places in each attempt:
+
+===========================================  ===================
+Slice attempt (eight threads)                Faults left
+===========================================  ===================
+first form of the repair                     207
+repair as kept                               180
+as kept, SLICE_UTILIZATION 51                848
+as kept, wider channels (track share 0.45)   1,517
+as kept, place density 0.5                   135
+as kept, global route derated by 0.15        39, all at the state macros' pins
+as kept, state macros on the S12 offset      59
+both of the last two                         0
+===========================================  ===================
+
+The router named wires over the payload macros and more nets than tracks at the channel mouths, and in the derated run only the state macros' pin edges were left. The floorplan now keeps each state macro at the offset to the 144 nm period of the M3 and M5 tracks that S12 had (53 nm west, 115 nm east), and the slice's global routing derates every layer by 0.15. Runs at SLICE_UTILIZATION 51, with wider channels and at place density 0.5 were not kept.
+
+Result
+------
+
+Release 1.1's record run against the record run of the repaired state at commit 78a6885 (run record Whole sign-off runs of both revisions):
+
+=====================================  ==========================  ==========================
+Figure                                 Release 1.1 (S12, T18)      Repaired (S13, T19)
+=====================================  ==========================  ==========================
+slice synthesis                        25,847 cells                27,102 cells
+slice placed standard cells            32,501                      33,496
+slice die                              429.35 x 89.91 um           432.54 x 89.91 um
+top die                                569.32 x 437.94 um          573.53 x 441.18 um
+whole design, standard cells           176,025                     180,094
+setup func SS, slice and top           +58.0 and +32.1 ps          +59.0 and +12.8 ps
+hold, slice and top                    +7.7 and +5.6 ps            +4.3 and +4.9 ps
+state-access outputs, slice budget     25% outside                 45% outside, +93.2 ps
+power, whole design                    422.3 mW                    420.0 mW
+=====================================  ==========================  ==========================
+
+Not done: the drop of a kept segment can wait behind a busy reader until after its send's completion, which the Interface chapter states; the refusal of 56 stripes of waiting segments in two trials (README, Open items) was not investigated; the Murphi model of the segment protocol was not extended to the late drop of a retired send's copies or to the range drop of kept segments.
+
