@@ -6,6 +6,7 @@
     "rtl/tso_reset_sync.sv",
     "rtl/tso_clock_gate.sv",
     "rtl/tso_engine_input.sv",
+    "rtl/tso_late_discard.sv",
     "rtl/tso_round_robin.sv",
     "rtl/tso_crossbar.sv",
     "rtl/tso_slice_admission.sv",

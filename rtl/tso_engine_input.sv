@@ -19,6 +19,10 @@ module tso_engine_input
   output logic [ENGINE_USER_W-1:0] beat_user,
   output logic [PORT_W-1:0]        head_port,
   output logic [STRIPE_NEED_W-1:0] head_stripes,
+  input  logic                     done_take,
+  input  logic [SEND_W-1:0]        done_send,
+  input  logic [PORT_W-1:0]        done_port,
+  output logic                     head_late,
   input  logic                     beat_pop
 );
 
@@ -33,6 +37,10 @@ module tso_engine_input
   logic              take;
   logic              main_load;
   logic [LEN_W-1:0]  frame_len;
+  logic              main_late;
+  logic              skid_late;
+  logic              main_done;
+  logic              skid_done;
 
   assign port_beat = {s_tuser, s_tlast, s_tkeep, s_tdata};
   assign take = s_tvalid && ready;
@@ -79,6 +87,37 @@ module tso_engine_input
   end
 
   assign {beat_user, beat_last, beat_keep, beat_data} = main_beat;
+
+  // heads held across their send's completion
+  // A head that waits here when its send's completion is transferred was taken before that edge, so it
+  // belongs to the send that is ending and is marked to be dropped as late. The skid beat is a head when
+  // the main beat ends its segment.
+  assign main_done = done_take && beat_valid && beat_first
+    && main_beat[DATA_W + KEEP_W + 1 + USER_SEND_LSB +: SEND_W] == done_send
+    && main_beat[DATA_W + KEEP_W + 1 + USER_PORT_LSB +: PORT_W] == done_port;
+  assign skid_done = done_take && skid_valid && beat_last
+    && skid_beat[DATA_W + KEEP_W + 1 + USER_SEND_LSB +: SEND_W] == done_send
+    && skid_beat[DATA_W + KEEP_W + 1 + USER_PORT_LSB +: PORT_W] == done_port;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      main_late <= 1'b0;
+      skid_late <= 1'b0;
+    end else begin
+      if (main_load) begin
+        main_late <= skid_valid && (skid_late || skid_done);
+      end else begin
+        main_late <= main_late || main_done;
+      end
+      if (ready) begin
+        skid_late <= 1'b0;
+      end else begin
+        skid_late <= skid_late || skid_done;
+      end
+    end
+  end
+
+  assign head_late = beat_valid && beat_first && main_late;
 
   // head fields for the crossbar
   assign head_port = beat_user[USER_PORT_LSB +: PORT_W];

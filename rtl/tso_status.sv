@@ -4,6 +4,7 @@ module tso_status
   input  logic                          clk,
   input  logic                          rst_n,
   input  logic [PORTS-1:0][EVENT_W-1:0] slice_event,
+  input  logic [PORTS-1:0]              late_drop,
   input  logic [PORTS-1:0]              window_refused,
   input  logic                          post_error,
   input  logic                          clear_toggle,
@@ -42,8 +43,9 @@ module tso_status
   for (genvar port = 0; port < PORTS; port++) begin : g_port
     logic [STATUS_PORT_BITS-1:0] port_set;
     logic [STATUS_PORT_BITS-1:0] port_clear;
+    logic [1:0]                  drop_step;
 
-    assign port_set = {window_refused[port], event_seen[port]};
+    assign port_set = {window_refused[port], event_seen[port]} | STATUS_PORT_BITS'(late_drop[port]);
     assign port_clear = clear_now ? clear_mask[STATUS_PORT_BITS * port +: STATUS_PORT_BITS] : '0;
 
     always_ff @(posedge clk) begin
@@ -55,11 +57,16 @@ module tso_status
     end
 
     // drops at admission, saturating
+    // A slice's drop and a late drop of a head held in the top can come in the same cycle.
+    assign drop_step = 2'(|event_seen[port][EVENT_DUPLICATE:EVENT_LATE]) + 2'(late_drop[port]);
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         drops[port] <= '0;
-      end else if ((|event_seen[port][EVENT_DUPLICATE:EVENT_LATE]) && (drops[port] != '1)) begin
-        drops[port] <= drops[port] + 1'b1;
+      end else if (drops[port] > 16'hFFFF - 16'(drop_step)) begin
+        drops[port] <= '1;
+      end else begin
+        drops[port] <= drops[port] + 16'(drop_step);
       end
     end
   end

@@ -116,6 +116,10 @@ module tso_top
   logic [ENGINES-1:0][SEND_W-1:0]          head_send;
   logic [ENGINES-1:0][INDEX_W-1:0]         head_index;
   logic [ENGINES-1:0]                      beat_pop;
+  logic [ENGINES-1:0]                      head_late;
+  logic [ENGINES-1:0]                      discard;
+  logic [PORTS-1:0]                        late_drop;
+  logic                                    done_take;
 
   // crossbar
   logic [PORTS-1:0][ENGINES-1:0]           select;
@@ -246,6 +250,10 @@ module tso_top
       .beat_user     (beat_user[engine]),
       .head_port     (head_port[engine]),
       .head_stripes  (head_stripes[engine]),
+      .done_take     (done_take),
+      .done_send     (m_cpl_data[CPL_SEND_LSB +: SEND_W]),
+      .done_port     (m_cpl_data[CPL_PORT_LSB +: PORT_W]),
+      .head_late     (head_late[engine]),
       .beat_pop      (beat_pop[engine])
     );
 
@@ -257,15 +265,29 @@ module tso_top
       assign selected_by[engine][port] = select[port][engine];
     end
 
-    assign beat_pop[engine] = beat_valid[engine] && (|selected_by[engine]);
+    assign beat_pop[engine] = beat_valid[engine] && ((|selected_by[engine]) || discard[engine]);
   end
+
+  // heads that waited across their send's completion, dropped here as late
+  assign done_take = m_cpl_valid && m_cpl_ready;
+
+  tso_late_discard u_late_discard (
+    .clk        (clk),
+    .rst_n      (core_reset_n),
+    .head_late  (head_late),
+    .beat_valid (beat_valid),
+    .beat_last  (beat_last),
+    .head_port  (head_port),
+    .discard    (discard),
+    .late_drop  (late_drop)
+  );
 
   // admission and arbitration for each slice input
   for (genvar port = 0; port < PORTS; port++) begin : g_port
     logic [ENGINES-1:0] head_valid;
 
     for (genvar engine = 0; engine < ENGINES; engine++) begin : g_head
-      assign head_valid[engine] = beat_valid[engine] && beat_first[engine]
+      assign head_valid[engine] = beat_valid[engine] && beat_first[engine] && !head_late[engine]
         && (head_port[engine] == PORT_INDEX_W'(port));
     end
 
@@ -362,6 +384,7 @@ module tso_top
     .clk            (clk),
     .rst_n          (core_reset_n),
     .slice_event    (cfg_event),
+    .late_drop      (late_drop),
     .window_refused (window_refused),
     .post_error     (post_error),
     .clear_toggle   (clear_toggle),
