@@ -68,7 +68,7 @@
       "+test=gaps,tunnel +seed=5",
       "+test=drops,saturation +seed=6",
       "+test=connections +seed=7",
-      "+test=posts,send_reuse +seed=8",
+      "+test=posts,send_reuse,held_copies +seed=8",
       "+test=core_reset,bridge +seed=9",
       "+test=axil_reset +seed=10",
       "+test=registers +seed=11",

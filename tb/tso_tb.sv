@@ -2322,6 +2322,163 @@ module tso_tb;
     end
   endtask
 
+  // copies whose heads wait in an engine input across their send's completion
+  function automatic void check_held(tso_segment copy, tso_send send);
+    if (copy.engine_first_cycle < 0 || send.complete_cycle <= copy.engine_first_cycle)
+      fail($sformatf("copy of %s taken at the engine port at %0d, not before the completion of %s at %0d", copy.name(),
+                     copy.engine_first_cycle, send.name(), send.complete_cycle));
+  endfunction
+
+  task automatic mac_one_beat(int port);
+    mac_stopped[port] = 0;
+    tick();
+    mac_stopped[port] = 1;
+  endtask
+
+  task automatic held_copy_disabled(int port);
+    tso_send send;
+    tso_send again;
+    tso_segment copy;
+    note($sformatf("port %0d: copy held by a disabled port across its send's completion", port));
+    send = plan_send(port, feed_conns[port][0], 1, 1, 1, 0);
+    wait_accepted(send);
+    tick(40);
+    cpl_hold = 1;
+    force_segment(0, send.segments[0]);
+    wait_retired(send.segments[0]);
+    tick(20);
+    if (!m_cpl_valid)
+      fail($sformatf("completion of %s is not offered on m_cpl, whose ready is held low", send.name()));
+
+    write_register(REG_CONTROL, 32'hF & ~(1 << port));
+    copy = drop_copy(send.segments[0]);
+    force_segment(1, copy);
+    wait_sent(copy);
+    tick(4);
+    cpl_hold = 0;
+    wait_completed(send);
+    check_held(copy, send);
+
+    again = reuse_id(send, 1, 3);
+    post_planned(again);
+    wait_accepted(again);
+    tick(40);
+
+    // dropped while the port is still disabled
+    model.drop_counted(port);
+    model.event_must(port, STATUS_LATE);
+    check_register(REG_DROPS + 4 * port);
+    write_register(REG_CONTROL, 32'hF);
+    force_segment(0, again.segments[0]);
+    wait_completed(again);
+    settle();
+    check_register(REG_DROPS + 4 * port);
+    check_register(REG_STATUS);
+  endtask
+
+  task automatic held_copy_busy(int port);
+    tso_send send;
+    tso_send long_send;
+    tso_send again;
+    tso_segment copy;
+    note($sformatf("port %0d: copy held behind a 56-beat segment across its send's completion", port));
+    send = plan_send(port, feed_conns[port][1], 1, 1, 1, 0);
+    long_send = plan_send(port, feed_conns[port][1], 1, MAX_FRAME_BEATS, MAX_FRAME_BEATS, 0);
+    wait_accepted(long_send);
+    tick(40);
+    force_segment(0, send.segments[0]);
+    wait_sent(send.segments[0]);
+    force_segment(1, long_send.segments[0]);
+    while (long_send.segments[0].engine_first_cycle < 0)
+      tick();
+    copy = drop_copy(send.segments[0]);
+    force_segment(2, copy);
+    wait_completed(send);
+    check_held(copy, send);
+
+    again = reuse_id(send, 1, 3);
+    post_planned(again);
+    wait_accepted(again);
+    wait_completed(long_send);
+    force_segment(0, again.segments[0]);
+    wait_completed(again);
+    settle();
+    model.drop_counted(port);
+    model.event_must(port, STATUS_LATE);
+    check_register(REG_DROPS + 4 * port);
+    check_register(REG_STATUS);
+  endtask
+
+  // Segments 0 and 2 to 8 of the long send hold 54 stripes in 8 entries while its segment 1 waits as the
+  // expected one, so the 2-stripe copy finds no room beside the reserve.
+  task automatic held_copy_refused(int port);
+    tso_send send;
+    tso_send filler;
+    tso_send again;
+    tso_segment copy;
+    int lengths[9];
+    note($sformatf("port %0d: copy refused by the window across its send's completion", port));
+    lengths = '{16, 1, MAX_FRAME_BEATS, MAX_FRAME_BEATS, MAX_FRAME_BEATS, MAX_FRAME_BEATS, MAX_FRAME_BEATS, MAX_FRAME_BEATS, 9};
+    send = plan_send(port, feed_conns[port][2], 1, 1, 1, 0);
+    filler = new_send(port, feed_conns[port][2], 9);
+    foreach (lengths[i])
+      filler.segments.push_back(make_segment(filler, i, lengths[i]));
+    post_planned(filler);
+    wait_accepted(filler);
+    tick(40);
+
+    // the beat of the short send waits at the MAC
+    mac_stopped[port] = 1;
+    force_segment(0, send.segments[0]);
+    wait_sent(send.segments[0]);
+    tick(20);
+    if (!mac_tvalid[port] || send.segments[0].mac_first_cycle >= 0)
+      fail($sformatf("first beat of %s is not waiting at MAC %0d, whose tready is held low", send.segments[0].name(), port));
+    force_segment(1, filler.segments[0]);
+    wait_sent(filler.segments[0]);
+    tick(20);
+    for (int i = 1; i < 9; i++)
+      force_segment(1, filler.segments[i]);
+    wait_sent(filler.segments[8], 1000);
+
+    copy = drop_copy(send.segments[0]);
+    force_segment(2, copy);
+    wait_sent(copy);
+    tick(4);
+    model.event_must(port, STATUS_OVERRUN);
+    check_register(REG_STATUS);
+    mac_one_beat(port);
+    wait_completed(send);
+    check_held(copy, send);
+
+    again = reuse_id(send, 1, 3);
+    post_planned(again);
+    wait_accepted(again);
+    mac_stopped[port] = 0;
+    wait_completed(filler);
+    force_segment(0, again.segments[0]);
+    wait_completed(again);
+    settle();
+    model.drop_counted(port);
+    model.event_must(port, STATUS_LATE);
+    check_register(REG_DROPS + 4 * port);
+    check_register(REG_STATUS);
+  endtask
+
+  task automatic test_held_copies();
+    setup_connections(3);
+
+    // the window case goes first, so that a segment kept by an earlier case cannot narrow its window
+    for (int p = 0; p < PORTS; p++) begin
+      held_copy_refused(p);
+      held_copy_disabled(p);
+      held_copy_busy(p);
+      settle();
+      check_counters();
+      clear_status();
+    end
+  endtask
+
   // one-beat segments beyond the count of the port's current send, each dropped as out of range
   task automatic range_drops(int port, int count);
     tso_segment stray;
@@ -3416,6 +3573,7 @@ module tso_tb;
       "saturation": test_saturation();
       "bridge": test_bridge();
       "send_reuse": test_send_reuse();
+      "held_copies": test_held_copies();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
