@@ -2323,6 +2323,8 @@ module tso_tb;
   endtask
 
   // copies whose heads wait in an engine input across their send's completion
+  // Each port starts at another engine, so that every engine holds and drops a copy and then takes
+  // further segments.
   function automatic void check_held(tso_segment copy, tso_send send);
     if (copy.engine_first_cycle < 0 || send.complete_cycle <= copy.engine_first_cycle)
       fail($sformatf("copy of %s taken at the engine port at %0d, not before the completion of %s at %0d", copy.name(),
@@ -2344,7 +2346,7 @@ module tso_tb;
     wait_accepted(send);
     tick(40);
     cpl_hold = 1;
-    force_segment(0, send.segments[0]);
+    force_segment(port % ENGINES, send.segments[0]);
     wait_retired(send.segments[0]);
     tick(20);
     if (!m_cpl_valid)
@@ -2352,7 +2354,7 @@ module tso_tb;
 
     write_register(REG_CONTROL, 32'hF & ~(1 << port));
     copy = drop_copy(send.segments[0]);
-    force_segment(1, copy);
+    force_segment((1 + port) % ENGINES, copy);
     wait_sent(copy);
     tick(4);
     cpl_hold = 0;
@@ -2369,7 +2371,7 @@ module tso_tb;
     model.event_must(port, STATUS_LATE);
     check_register(REG_DROPS + 4 * port);
     write_register(REG_CONTROL, 32'hF);
-    force_segment(0, again.segments[0]);
+    force_segment(port % ENGINES, again.segments[0]);
     wait_completed(again);
     settle();
     check_register(REG_DROPS + 4 * port);
@@ -2386,13 +2388,13 @@ module tso_tb;
     long_send = plan_send(port, feed_conns[port][1], 1, MAX_FRAME_BEATS, MAX_FRAME_BEATS, 0);
     wait_accepted(long_send);
     tick(40);
-    force_segment(0, send.segments[0]);
+    force_segment(port % ENGINES, send.segments[0]);
     wait_sent(send.segments[0]);
-    force_segment(1, long_send.segments[0]);
+    force_segment((1 + port) % ENGINES, long_send.segments[0]);
     while (long_send.segments[0].engine_first_cycle < 0)
       tick();
     copy = drop_copy(send.segments[0]);
-    force_segment(2, copy);
+    force_segment((2 + port) % ENGINES, copy);
     wait_completed(send);
     check_held(copy, send);
 
@@ -2400,7 +2402,7 @@ module tso_tb;
     post_planned(again);
     wait_accepted(again);
     wait_completed(long_send);
-    force_segment(0, again.segments[0]);
+    force_segment(port % ENGINES, again.segments[0]);
     wait_completed(again);
     settle();
     model.drop_counted(port);
@@ -2429,20 +2431,20 @@ module tso_tb;
 
     // the beat of the short send waits at the MAC
     mac_stopped[port] = 1;
-    force_segment(0, send.segments[0]);
+    force_segment(port % ENGINES, send.segments[0]);
     wait_sent(send.segments[0]);
     tick(20);
     if (!mac_tvalid[port] || send.segments[0].mac_first_cycle >= 0)
       fail($sformatf("first beat of %s is not waiting at MAC %0d, whose tready is held low", send.segments[0].name(), port));
-    force_segment(1, filler.segments[0]);
+    force_segment((1 + port) % ENGINES, filler.segments[0]);
     wait_sent(filler.segments[0]);
     tick(20);
     for (int i = 1; i < 9; i++)
-      force_segment(1, filler.segments[i]);
+      force_segment((1 + port) % ENGINES, filler.segments[i]);
     wait_sent(filler.segments[8], 1000);
 
     copy = drop_copy(send.segments[0]);
-    force_segment(2, copy);
+    force_segment((2 + port) % ENGINES, copy);
     wait_sent(copy);
     tick(4);
     model.event_must(port, STATUS_OVERRUN);
@@ -2456,7 +2458,7 @@ module tso_tb;
     wait_accepted(again);
     mac_stopped[port] = 0;
     wait_completed(filler);
-    force_segment(0, again.segments[0]);
+    force_segment(port % ENGINES, again.segments[0]);
     wait_completed(again);
     settle();
     model.drop_counted(port);
