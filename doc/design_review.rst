@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, each time by readers who had no part in it and worked concrete cases through the plan. Rows R1 to R11 come from the first review and rows S1 to S5 from the second. Rows C1 to C7 come from a third review, of the clock structure and of TRACKER_ENTRIES at 32, which the plan gained after the RTL freeze. Rows D1 and D2 are faults found in the signed-off design of release 1.1, each shown by a failing case, and mended after the RTL freeze. Each row gives the failing case in short, its severity, the fix now in the specification, and the test or run that covers it. Bench runs are named by their plusargs, and the protocol models are described in the chapter on model checking.
+The plan was reviewed twice before design work, each time by readers who had no part in it and worked concrete cases through the plan. Rows R1 to R11 come from the first review and rows S1 to S5 from the second. Rows C1 to C7 come from a third review, of the clock structure and of TRACKER_ENTRIES at 32, which the plan gained after the RTL freeze. Rows D1 to D3 are faults found in the signed-off design of release 1.1 or of its repair, each shown by a failing case, and mended after the RTL freeze. Each row gives the failing case in short, its severity, the fix now in the specification, and the test or run that covers it. Bench runs are named by their plusargs, and the protocol models are described in the chapter on model checking.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +137,8 @@ The plan was reviewed twice before design work, each time by readers who had no 
      - medium
      - The slice's constraints and both slice sign-off configurations give these three outputs 45% outside. cfg_event enters a register beside the slice and keeps the quarter.
      - slice sign-off timing at both periods; the top's sign-off and flat timing
+   * - D3
+     - A copy whose head an engine transferred before its send's completion, and which then waits in the top (its port disabled, another engine's segment on the port's input, or a window refusal), reaches the slice after the send's retired state has ended. It is sent as segment 0 of the next send of its id, and that send's own segment is dropped.
+     - high
+     - Each engine input marks a head that still waits in it when a completion of its send and port is transferred on m_cpl. A marked head is offered to no port and is dropped in the top as late, with the rest of its segment, and counted in the port's STATUS.late and DROPS_N. The Interface chapter judges every head by the edge of its transfer at the engine port.
+     - bench run test=posts,send_reuse,held_copies (cases A, B and C), which fails on the RTL before the mend

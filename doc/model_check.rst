@@ -111,7 +111,7 @@ Two other forms of the pipeline were checked and passed. A forward register that
 What the models leave out
 -------------------------
 
-The segment protocol model leaves out the third and fourth ports and engines, the names of tracker entries and stripes (they are counted, so free lists are not checked), beat timing inside a segment, pauses and length errors, port_enable, the status bits and counters, resets and the register file. The send-descriptor table is a list per port without its accesses. Send ids are never reused and no post is discarded. The crossbar grants and completions may take any order, so starvation under round robin is not checked. At most one faulty copy is sent in a run, and it always arrives before its send's last segment has been released, so the late drop of a copy of a retired send is not checked. A run with two copies in turn passed with 1,122,656 states in 180 s and was left out of ``make model`` for its time.
+The segment protocol model leaves out the third and fourth ports and engines, the names of tracker entries and stripes (they are counted, so free lists are not checked), beat timing inside a segment, pauses and length errors, port_enable, the status bits and counters, resets and the register file. The send-descriptor table is a list per port without its accesses. Send ids are never reused and no post is discarded. The crossbar grants and completions may take any order, so starvation under round robin is not checked. At most one faulty copy is sent in a run, and it always arrives before its send's last segment has been released, so the late drop of a copy of a retired send is not checked, in the slice or in the top's engine inputs. A run with two copies in turn passed with 1,122,656 states in 180 s and was left out of ``make model`` for its time.
 
 The carry pipeline model leaves out the checksums and the checksum seed, the positions of the stamped fields, the stages between release and the read address, the register access handshake and the resets. The payload buffer's write path and its one-beat hold register are in neither model.
 

@@ -46,7 +46,7 @@ A segment crosses the unit in these stages, each one register deep unless stated
 =======================  ==========  ====================================================================
 Stage                    Level       Work
 =======================  ==========  ====================================================================
-engine input             tso_top     two-entry skid buffer at the west edge, tready from a register
+engine input             tso_top     two-entry skid buffer at the west edge, tready from a register, late mark of a held head
 crossbar                 tso_top     per slice, round-robin among admitted heads, held for a segment, 4:1 select
 crossbar output          tso_top     register beside each slice, and a second one on the path to u_slice0
 I0                       tso_slice   input register, head decode, drop rules, stripe allocation
@@ -201,6 +201,6 @@ Scan chains hold at most 400 flip-flops and stay inside their level. Each slice 
 RTL freeze
 ----------
 
-The RTL is frozen at commit ce78136, the state of ``rtl/`` on which both levels were last routed and signed off. A change to ``rtl/`` needs a reason from a sign-off report, a review or a failing test, and its run record names that reason. The ECO revision at 909.091 ps leaves the RTL as it is.
+The RTL is frozen at commit 3d63a46, the state of ``rtl/`` on which both levels were last routed and signed off. A change to ``rtl/`` needs a reason from a sign-off report, a review or a failing test, and its run record names that reason. The ECO revision at 909.091 ps leaves the RTL as it is.
 
-The freeze was first set at commit b558331, after the assertions were armed at the first reset, and moved to c40b043 with TRACKER_ENTRIES set from 34 to 32, because no more than 30 entries can be in use at once (section Data path). It moved to ce78136 for the repair of row D1 of the design review, in which a segment kept in the tracker was released in a later send of its id: the slices keep their retired sends until their completion (slice input done_taken) and drop kept segments beyond their send's count. The failing cases are the bench run test=posts,send_reuse (run record Kept segments and send id reuse).
+The freeze was first set at commit b558331, after the assertions were armed at the first reset, and moved to c40b043 with TRACKER_ENTRIES set from 34 to 32, because no more than 30 entries can be in use at once (section Data path). It moved to ce78136 for the repair of row D1 of the design review, in which a segment kept in the tracker was released in a later send of its id: the slices keep their retired sends until their completion (slice input done_taken) and drop kept segments beyond their send's count. The failing cases are the bench run test=posts,send_reuse (run record Kept segments and send id reuse). It moved to 3d63a46 for row D3, in which a copy whose head waited in the top across its send's completion was sent in the next send of its id: each engine input now marks such a head, and the top drops it as late. The failing cases are the bench run test=posts,send_reuse,held_copies (same record, section Heads held across their send's completion).
