@@ -293,11 +293,19 @@ module tso_read_engine
   assign retire = select_valid && select_last;
   assign retire_credit = out_credit;
 
-  // checks start at the first reset, since the registers start at random
-  logic checks_armed = 1'b0;
+  // Checks start once the reset has been low at eight edges in a row. Registers start at random, and
+  // so does the reset's own pipeline, which can let the block out of a reset of a few cycles before the
+  // real one arrives.
+  logic [3:0] reset_edges = '0;
+  logic       checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n) begin
+      reset_edges <= '0;
+    end else if (reset_edges != 4'd8) begin
+      reset_edges <= reset_edges + 1'b1;
+    end
+    if (!rst_n && reset_edges == 4'd7) begin
       checks_armed <= 1'b1;
     end
   end
