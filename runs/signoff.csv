@@ -29,31 +29,31 @@ tso_slice_eco,timed_endpoints,70779
 tso_slice_eco,wire_length_um,574963
 tso_top,bench_slice_gbps,272
 tso_top,bench_slice_latency_cycles,7
-tso_top,cell_area_um2,6754
+tso_top,cell_area_um2,6732.88
 tso_top,core_area_um2,250845
 tso_top,die_area_um2,253032
 tso_top,excepted_endpoints,288
 tso_top,exceptions,8
-tso_top,hold_slack_ns,0.004858
+tso_top,hold_slack_ns,0.006635
 tso_top,max_delays_ns,10.9412
 tso_top,period_ns,0.941176
-tso_top,power_mw,419.959
-tso_top,setup_slack_ns,0.012815
-tso_top,synth_cells,32241
-tso_top,timed_endpoints,68487
-tso_top,wire_length_um,828025
+tso_top,power_mw,419.619
+tso_top,setup_slack_ns,0.071934
+tso_top,synth_cells,31755
+tso_top,timed_endpoints,68589
+tso_top,wire_length_um,832228
 tso_top_eco,bench_slice_gbps,281.6
 tso_top_eco,bench_slice_latency_cycles,7
-tso_top_eco,cell_area_um2,6761.36
+tso_top_eco,cell_area_um2,6738.7
 tso_top_eco,core_area_um2,250845
 tso_top_eco,die_area_um2,253032
 tso_top_eco,excepted_endpoints,288
 tso_top_eco,exceptions,8
-tso_top_eco,hold_slack_ns,0.00867
+tso_top_eco,hold_slack_ns,0.00944
 tso_top_eco,max_delays_ns,10.9091
 tso_top_eco,period_ns,0.909091
-tso_top_eco,power_mw,430.968
-tso_top_eco,setup_slack_ns,0.024008
-tso_top_eco,synth_cells,32241
-tso_top_eco,timed_endpoints,68487
-tso_top_eco,wire_length_um,828095
+tso_top_eco,power_mw,430.605
+tso_top_eco,setup_slack_ns,0.039838
+tso_top_eco,synth_cells,31755
+tso_top_eco,timed_endpoints,68589
+tso_top_eco,wire_length_um,832277
