@@ -115,7 +115,7 @@ The plan was reviewed twice before design work, each time by readers who had no 
    * - C5
      - The builder's skew figure counts the slices' clock pins without their insertion delay, so a bound of 100 ps on it could never be met and would pull the slices' pins late.
      - low
-     - The builder applies the bound to the registers (its report of register skew gives 143.8 ps over all ways and edges in T19, derates included, against the plan's 100 ps, an open item) and still balances the slices' pins with their insertion delay. The bound stays, and its figure is read from the groups report and that report, not from the builder's summary line.
+     - The builder applies the bound to the registers (its report of register skew gives 123.4 ps over all ways and edges in T20, derates included, against the plan's 100 ps, an open item) and still balances the slices' pins with their insertion delay. The bound stays, and its figure is read from the groups report and that report, not from the builder's summary line.
      - clock tree stage log of the top
    * - C6
      - The pin table still counted clk among the slice's 676 west pins.

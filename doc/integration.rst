@@ -83,22 +83,22 @@ scan_clk   port ``clk``, modes shift and capture   10 ns                        
 
 The clock gate passes ``clk`` in the cycles after those in which ``s_axil_aclken`` was high. axil_clk is defined by its edges on the gate's output as the gate shapes it, with ``create_generated_clock -edges {1 2 5}`` from ``clk``. It rises with a core edge, stays high for half a core period and stays low for one and a half, so it is not a 50% clock. Paths between core_clk and axil_clk are synchronous and are timed over one core period. This holds only while ``s_axil_aclken`` is never high in two cycles in a row, so the chip must drive it high in every other core cycle.
 
-In every mode the constraints use 30 ps of setup and 10 ps of hold uncertainty and 5% OCV on cells and nets, and 10% on the memories. Setup is closed at the slow corner (SS, 0.63 V, 100 C) and hold at the slow and fast corners. The top's clock tree drives 9,417 register clock pins (T19), and each descriptor table has a clock buffer of its own. It also balances the slices' clock pins with the insertion delay that their views give.
+In every mode the constraints use 30 ps of setup and 10 ps of hold uncertainty and 5% OCV on cells and nets, and 10% on the memories. Setup is closed at the slow corner (SS, 0.63 V, 100 C) and hold at the slow and fast corners. The top's clock tree drives 9,433 register clock pins (T20), and each descriptor table has a clock buffer of its own. It also balances the slices' clock pins with the insertion delay that their views give.
 
-The clock reaches the registers about 0.5 ns after the ``clk`` port at SS. The chip's tree must allow for these arrivals (T19 and S13, clock groups report of the clock tree stage, least and greatest arrival of any group at each corner, and the sign-off command's port mean):
+The clock reaches the registers about 0.5 ns after the ``clk`` port at SS. The chip's tree must allow for these arrivals (T20 and S14, clock groups report of the clock tree stage, least and greatest arrival of any group at each corner, and the sign-off command's port mean):
 
 =========================================  ======================  ======================
 Point                                      SS                      FF
 =========================================  ======================  ======================
-slices' clock pins                         305.0 to 308.2 ps       147.9 to 155.5 ps
+slices' clock pins                         224.5 to 229.9 ps       123.9 to 130.0 ps
 registers inside a slice, from its pin     316.3 to 343.4 ps       148.8 to 167.9 ps
-top's own registers                        602.9 to 657.9 ps       304.3 to 335.1 ps
+top's own registers                        508.3 to 553.1 ps       279.3 to 304.3 ps
 mean at the top's port registers           520.7 ps                308.4 ps
 =========================================  ======================  ======================
 
 The last row is the sign-off command's mean arrival at the registers of the core ports, from which the port budgets below are counted.
 
-The slices' timing views time the paths across a slice's pins more favourably than flat timing, because the top derates a view's setup arc as one delay. On T19 with S13 the 40 worst boundary paths at func SS differ by 14.7 ps on average (flat minus hierarchical), by -37.8 ps at the least and +1.8 ps at the most (``make flat-boundary``). The paths from the slices' ``cfg_rvalid`` into the state bridge keep 88 ps or more of slack flat, with the slices signed off at 45% outside on those pins.
+The slices' timing views time the paths across a slice's pins more favourably than flat timing, because the top derates a view's setup arc as one delay. On T20 with S14 the 40 worst boundary paths at func SS differ by 15.2 ps on average (flat minus hierarchical), by -37.7 ps at the least and +3.1 ps at the most (``make flat-boundary``). The paths from the slices' ``cfg_rvalid`` into the state bridge kept 88 ps or more of slack flat in T19 (not read again for T20), with the slices signed off at 45% outside on those pins.
 
 Port budgets
 ------------
@@ -172,13 +172,13 @@ The static drop limit is 3% per rail (18.9 mV at 0.63 V) from the top's M7 pins 
 =======================================  ========================  ==========================
 Figure                                   Value                     Run
 =======================================  ========================  ==========================
-static IR drop, slice                    0.84%, limit 2%           S13 sign-off
-static IR drop, top own, worse rail      0.53%, limit 1%           T19 sign-off
-power, sustained workload, tso_slice     94.1 mW                   S13 sign-off
-power, sustained workload, tso_top       420.0 mW in all           T19 sign-off
+static IR drop, slice                    0.84%, limit 2%           S14 sign-off
+static IR drop, top own, worse rail      0.49%, limit 1%           T20 sign-off
+power, sustained workload, tso_slice     94.1 mW                   S14 sign-off
+power, sustained workload, tso_top       419.6 mW in all           T20 sign-off
 =======================================  ========================  ==========================
 
-The top's total is its own 43.6 mW and the four slices at 94.09 mW each, the figure of the slice's own run. The drop analysis assumes this power for each memory:
+The top's total is its own 43.3 mW and the four slices at 94.09 mW each, the figure of the slice's own run. The drop analysis assumes this power for each memory:
 
 =====================  ===============  ==========  ===========
 Macro                  Power each       Count       Level
@@ -191,15 +191,15 @@ fakeram7_2048x39       1.5 mW           2           tso_top
 Revisions
 ---------
 
-The base revision is closed at 941.176 ps. Both levels are built from the RTL to GDS by ``make signoff``, the slice first, because the top reads the slice's LEF and Liberty views from its routed database. Both levels are filled with decap cells between two-site fillers. The hand-off views of the base revision come from layouts S13 and T19 and from their whole sign-off runs (run record Whole sign-off runs of both revisions).
+The base revision is closed at 941.176 ps. Both levels are built from the RTL to GDS by ``make signoff``, the slice first, because the top reads the slice's LEF and Liberty views from its routed database. Both levels are filled with decap cells between two-site fillers. The hand-off views of the base revision come from layouts S14 and T20 and from their whole sign-off runs (run record Whole sign-off runs of both revisions).
 
-The ECO revision raises core_clk to 909.091 ps, with axil_clk at twice the core period and the RTL unchanged (frozen at commit ce78136). ``make eco`` builds it by timing ECO rounds on the routed databases of both levels, the slice first and the top on the views of the slice's revision, with the constraints at the new period (``CORE_PERIOD_PS=909.091``). SLVT cells may then take up to 35% of each level's standard cells, and all rounds together may change at most 5% of a level's instances. On S13 and T19 the slice took one round (SE6: 36 SLVT swaps, 0.09% of its instances) and the top two (TE8: 107 SLVT swaps, 7 moved or resized cells and 94 added cells, 0.35%). Both levels of the revision passed their whole sign-off runs: SE6 with setup +26.9 ps at func SS, hold +4.3 ps at FF and 96.5 mW, and TE8 with setup +24.0 ps at func SS, hold +8.7 ps at FF, 431.0 mW in all and a static drop of 0.55% on the worse rail. Flat timing of TE8 with four copies of SE6 gave setup +26.7 ps, hold +4.3 ps. Hand-off views of the ECO revision are collected with ``make handoff-eco`` from the runs of SE6 and TE8.
+The ECO revision raises core_clk to 909.091 ps, with axil_clk at twice the core period and the RTL unchanged (frozen at commit 039e91b). ``make eco`` builds it by timing ECO rounds on the routed databases of both levels, the slice first and the top on the views of the slice's revision, with the constraints at the new period (``CORE_PERIOD_PS=909.091``). SLVT cells may then take up to 35% of each level's standard cells, and all rounds together may change at most 5% of a level's instances. On S14 and T20 the slice took one round (SE7: 36 SLVT swaps, 0.09% of its instances) and the top two (TE9: no SLVT swap, 11 cells resized in place, 9 moved and 73 added, 93 instances or 0.16%). Both levels of the revision passed their whole sign-off runs: SE7 with setup +26.9 ps at func SS, hold +4.3 ps at FF and 96.5 mW, and TE9 with setup +39.8 ps at func SS, hold +9.4 ps at FF, 430.6 mW in all and a static drop of 0.51% on the worse rail. Flat timing of TE9 with four copies of SE7 gave setup +26.7 ps, hold +4.3 ps. Hand-off views of the ECO revision are collected with ``make handoff-eco`` from the runs of SE7 and TE9.
 
 Open items
 ----------
 
 These items are open in ``signoff/pending`` or in the run records:
 
-- The design places 180,094 standard cells and 32,292 taps (S13, T19) against the requirements' estimate of about 124,000.
-- The top's hold cells (4,456), the builder's skew figure at the top (334.5 ps), the spread of the top's registers (143.8 ps) and the distance of its group means from the slices' registers (up to 27 ps) are above the targets of release 1.1 (2,500, 100 ps, the plan's 100 ps and 20 ps).
-- The top's hold margin at FF is +4.9 ps and its setup margin at 941.176 ps +12.8 ps, and flat timing gives setup +12.3 ps and hold +4.3 ps.
+- The design places 178,952 standard cells and 32,292 taps (S14, T20) against the requirements' estimate of about 124,000.
+- The top's hold cells (3,461), the builder's skew figure at the top (310.8 ps), the spread of the top's registers (123.4 ps) and the distance of its group means from the slices' registers (up to 47 ps) are above the targets of release 1.1 (2,500, 100 ps, the plan's 100 ps and 20 ps).
+- The top's hold margin at FF is +6.6 ps and its setup margin at 941.176 ps +71.9 ps, and flat timing gives setup +58.8 ps and hold +4.3 ps.

@@ -22,21 +22,21 @@ tso_slice  4 (u_slice0 to u_slice3)   ingress, reorder tracker, payload buffer, 
 
 That is about 124,000 placed cells and 50 macros. The tracker size TRACKER_ENTRIES (32 planned, 16 to 48 accepted) is the sizing parameter, in the package tso_pkg. It is set to 32, the planned size. No more than 30 entries can be in use at once (run record Surviving mutants), so entries above 32 would only add cells.
 
-The routed levels place more cells than that estimate. In the layouts S13 and T19 (``scripts/cell_breakdown.py`` on their final DEFs and synthesized netlists) they come from these sources:
+The routed levels place more cells than that estimate. In the layouts S14 and T20 (``scripts/cell_breakdown.py`` on their final DEFs and synthesized netlists) they come from these sources:
 
 =====================  =============  =============
 Source                 tso_slice      tso_top own
 =====================  =============  =============
-synthesis, placed      26,580         29,818
-clock tree             363            506
-port buffers           509            2,809
-hold buffers           740            4,456
-other repair           5,304          8,521
-standard cells         33,496         46,110
+synthesis, placed      26,580         30,953
+clock tree             363            437
+port buffers           509            2,612
+hold buffers           740            3,461
+other repair           5,304          7,505
+standard cells         33,496         44,968
 taps                   4,817          13,024
 =====================  =============  =============
 
-The whole design therefore places 180,094 standard cells besides 32,292 taps. The top's own synthesized netlist (32,241 cells) is twice the planned 16,000, because the engine skid buffers, the crossbar's per-slice registers and the descriptor valid bits alone are about 7,000 flip-flops. Most of the other repair at both levels comes from the repair passes of timing-driven global placement, which are kept, and from setup repair at placement. The hold buffers of the top are mostly on the engine inputs, whose minimum input delay of 0 counts from the reference register's early arrival while the capturing register takes its late one (run record Clock structure and added cells).
+The whole design therefore places 178,952 standard cells besides 32,292 taps. The top's own synthesized netlist (31,755 cells in T20) is twice the planned 16,000, because the engine skid buffers, the crossbar's per-slice registers and the descriptor valid bits alone are about 7,000 flip-flops. Most of the other repair at both levels comes from the repair passes of timing-driven global placement, which are kept, and from setup repair at placement. The hold buffers of the top are mostly on the engine inputs, whose minimum input delay of 0 counts from the reference register's early arrival while the capturing register takes its late one (run record Clock structure and added cells).
 
 Data path
 ---------
@@ -201,6 +201,6 @@ Scan chains hold at most 400 flip-flops and stay inside their level. Each slice 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 3d63a46, the state of ``rtl/`` on which both levels were last routed and signed off. A change to ``rtl/`` needs a reason from a sign-off report, a review or a failing test, and its run record names that reason. The ECO revision at 909.091 ps leaves the RTL as it is.
+The RTL is frozen at commit 039e91b, the state of ``rtl/`` on which both levels were last routed and signed off. A change to ``rtl/`` needs a reason from a sign-off report, a review or a failing test, and its run record names that reason. The ECO revision at 909.091 ps leaves the RTL as it is.
 
-The freeze was first set at commit b558331, after the assertions were armed at the first reset, and moved to c40b043 with TRACKER_ENTRIES set from 34 to 32, because no more than 30 entries can be in use at once (section Data path). It moved to ce78136 for the repair of row D1 of the design review, in which a segment kept in the tracker was released in a later send of its id: the slices keep their retired sends until their completion (slice input done_taken) and drop kept segments beyond their send's count. The failing cases are the bench run test=posts,send_reuse (run record Kept segments and send id reuse). It moved to 3d63a46 for row D3, in which a copy whose head waited in the top across its send's completion was sent in the next send of its id: each engine input now marks such a head, and the top drops it as late. The failing cases are the bench run test=posts,send_reuse,held_copies (same record, section Heads held across their send's completion).
+The freeze was first set at commit b558331, after the assertions were armed at the first reset, and moved to c40b043 with TRACKER_ENTRIES set from 34 to 32, because no more than 30 entries can be in use at once (section Data path). It moved to ce78136 for the repair of row D1 of the design review, in which a segment kept in the tracker was released in a later send of its id: the slices keep their retired sends until their completion (slice input done_taken) and drop kept segments beyond their send's count. The failing cases are the bench run test=posts,send_reuse (run record Kept segments and send id reuse). It moved to 039e91b for row D3, in which a copy whose head waited in the top across its send's completion was sent in the next send of its id: each engine input now marks such a head, and the top drops it as late (commit 3d63a46). The failing cases are the bench run test=posts,send_reuse,held_copies (same record, section Heads held across their send's completion). The same move arms the RTL's assertion checks only after a reset of eight cycles, since the top's gate-level simulation from random register values tripped them before the real reset had reached the slices (run record Whole sign-off runs of both revisions, section Record run of the held-head mend). That change is simulation-only.

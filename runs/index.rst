@@ -558,3 +558,63 @@ Every run that reached a saved stage and decided something is listed here, newes
      - 6,761
      - 68.1%
      - :doc:`whole_signoff`
+   * - S14
+     - tso_slice
+     - 039e91b (slice unchanged from ce78136 but for the assertion checks' arming); same settings as S13
+     - GDS; whole sign-off (``--record``): PASS, 28 checks; the same layout as S13
+     - +59.0
+     - 0
+     - +4.3
+     - none
+     - 0
+     - 6,145
+     - 52.6%
+     - :doc:`whole_signoff`
+   * - SE7
+     - tso_slice
+     - ECO revision at 909.091 ps on S14
+     - GDS; whole sign-off (``--record``): PASS, 29 checks
+     - +26.9
+     - 0
+     - +4.3
+     - none
+     - 0
+     - 6,145
+     - 52.6%
+     - :doc:`whole_signoff`
+   * - T20, first run
+     - tso_top
+     - 6e0f141 (held heads dropped in the top), on the views of S14
+     - GDS; whole sign-off (``--record``) stopped after the top's run failed gatesim (seed 2 of every bench entry, an assertion tripped before the real reset); its report was not kept
+     - not recorded
+     - not recorded
+     - not recorded
+     - none
+     - not run
+     - not recorded
+     - not recorded
+     - :doc:`whole_signoff`
+   * - T20
+     - tso_top
+     - 039e91b, on the views of S14; the same layout as the working build of 3d63a46 (equal final DEF)
+     - GDS; whole sign-off (``--record``): PASS, 29 checks
+     - +71.9
+     - 0
+     - +6.6
+     - none
+     - 0
+     - 6,733
+     - 67.5%
+     - :doc:`whole_signoff`
+   * - TE9
+     - tso_top
+     - ECO revision at 909.091 ps on T20 with the views of SE7
+     - GDS; whole sign-off (``--record``): SIGNOFF PASS, 30 checks
+     - +39.8
+     - 0
+     - +9.4
+     - none
+     - 0
+     - 6,739
+     - 67.6%
+     - :doc:`whole_signoff`

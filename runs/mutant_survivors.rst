@@ -58,3 +58,8 @@ After the admission repair
 
 The repair added logic to the slice, so the mutation check drew a new set of 30 and 20 mutants there. In the sign-off run of S13 it caught 28 of 30 and 19 of 20 (93.3% and 95%). Survivor 7 (the carry's ``forward_valid`` stuck at 1) is the mutant listed as slice 6 above, and 94 is the same as before. Survivor 25 loses bit 5 of one tracker entry's first stripe when a kept segment is dropped. The test ``send_reuse`` drops kept segments from entries 0 to 19 with stripes from all over the buffer, and a hand-built copy that loses the bit in every entry fails it (``MAC 0: port 0 send 815 index 2 beat 0 byte 0 (payload): 09, expected 70``), so the surviving mutant most likely sits in an entry from 20 up, which no kept segment of the bench reaches. A test with 27 kept segments set STATUS.window_overrun (README, Open items) and was not kept, so survivor 25 stays open. The top's check caught 28 of 30 and 18 of 20 (93.3% and 90%) in T19, with the survivors 4, 20, 90 and 92 as before.
 
+
+After the mend of held heads
+----------------------------
+
+The top's new late marks and tso_late_discard changed the top's draw. The first function check of the mend (``signoff run --only lock,design,bench,coverage,mutants`` on tso_top) caught 26 of 30 and 18 of 20 with ``held_copies`` giving every copy on engines 1 and 2 (on commit 43295e0, in its CI run), and two survivors lay in the new logic: 6 (the discard's ``!beat_last`` stuck at 1, which would drop every later segment of the engine) and 10 (engine 0's late mark with ``beat_valid`` inverted). Both could only show on engine 0. With each port's cases started at another engine, both are caught, and the check on commit 6e0f141 catches 28 of 30 and 18 of 20 (93.3% and 90%), with survivors 4, 21, 90 and 92, and the record runs of T20 and TE9 on commit 039e91b gave the same. Survivor 21 inverts the reset of the carry's ``forward_valid`` in u_slice1, the same kind of change as top 20 above, and was not built by hand. The slice's RTL did not change, and its check gave the survivors 7, 25 and 94 as before (CI run of commit 43295e0).

@@ -58,3 +58,27 @@ power, whole design                    422.3 mW                    420.0 mW
 
 Not done: the drop of a kept segment can wait behind a busy reader until after its send's completion, which the Interface chapter states; the refusal of 56 stripes of waiting segments in two trials (README, Open items) was not investigated; the Murphi model of the segment protocol was not extended to the late drop of a retired send's copies or to the range drop of kept segments.
 
+
+Heads held across their send's completion
+-----------------------------------------
+
+The repaired state of commit 78a6885 still sent a copy in a later send of its id when the copy's head had been taken at an engine port before its send's completion and then waited in the top. Three cases showed it on every port, with TRACKER_ENTRIES 32 and 16: the port was disabled, another engine's 56-beat segment held the port's input, or the window refused the copy beside 54 stripes of waiting segments. The copy left as segment 0 of the id's next use, and that use's own segment was dropped or kept.
+
+The slices judge a head against their list of retired sends when it reaches them, and the list times the end of a send's retired state for a head that the crossbar grants at once. A head that waited in its engine input reached the slice after that end. Each engine input now marks a head that is still in its main or skid register when a completion of the same send and port is transferred on ``m_cpl``. A marked head is offered to no port, and tso_late_discard drops it, one head a cycle, with the rest of its segment up to ``tlast``. Each such drop sets STATUS.late and DROPS_N of the head's port, and the drop counter can now take a slice's drop and one from the top in the same cycle. A head that the crossbar grants in the cycle of the completion's transfer is still judged in the slice, which sees it before its retired state ends. The slice is unchanged.
+
+The bench test ``held_copies`` runs after ``posts`` and ``send_reuse`` in the eighth bench entry and gives the three cases on every port, case C first, since the others leave entries and stripes that would shrink its window. Each case checks that the copy's head was taken before the completion, posts the id again and gives the new send's own 3-beat segment. On the RTL of 78a6885 the entry fails, for example ``MAC 0: port 0 send 1386 index 0 beat 0: tkeep 03ffffff, expected ffffffff`` in case C, and passes on the mend. A first form gave every copy on engines 1 and 2, and the top's mutation check then left two mutants of the new logic alive that only engine 0 could show (engine 0's mark with ``beat_valid`` inverted, and the discard's end of segment stuck, which would drop the engine's next segments). Each port now starts its cases at another engine.
+
+The top's synthesized netlist went from 32,241 to 31,755 cells, and its placed standard cells from 46,110 to 44,968, with the 16 new registers and a new clock tree. The record runs of 78a6885 and of 039e91b (run record Whole sign-off runs of both revisions):
+
+=====================================  ==========================  ==========================
+Figure                                 78a6885 (T19, TE8)          039e91b (T20, TE9)
+=====================================  ==========================  ==========================
+top, placed standard cells             46,110                      44,968
+top, hold cells                        4,456                       3,461
+setup func SS, top and ECO top         +12.8 and +24.0 ps          +71.9 and +39.8 ps
+hold, top and ECO top                  +4.9 and +8.7 ps            +6.6 and +9.4 ps
+flat timing, setup and hold            +12.3 and +4.3 ps           +58.8 and +4.3 ps
+power, whole design                    420.0 mW                    419.6 mW
+=====================================  ==========================  ==========================
+
+The slice's figures did not change (S14 and SE7 equal S13 and SE6). Not done: the Murphi model was not extended to the top's late drop; the refusal that case C relies on (README, Open items) stays as it is.

@@ -248,6 +248,52 @@ router, DRC violations         0, 0                        0, 0                 
 
 The worst setup path of T19 runs from ``g_engine[3].u_input.beat_valid`` to ``g_engine[1].u_input.main_beat[238]`` (+12.8 ps), and its worst hold path at FF from ``s_eng3_tuser[29]`` to ``g_engine[3].u_input.skid_beat[318]``. The slice's state-access outputs keep +93.2 ps at their 45% budget in S13 (``cfg_rdata[44]``). The boundary comparison of T19's 40 worst paths into and out of the slices gave flat minus hierarchical -14.7 ps on average, -37.8 ps at the least and +1.8 ps at the most. Placed standard cells: 33,496 in the slice and 46,110 in the top (180,094 in the whole design) besides 4,817 and 13,024 taps. The layouts of this clean build are not those of the same commit built in the working build folder beside other jobs (the slice there had 1,145 hold cells against 740), so a layout repeats only when built alone. Clock network power was not taken from this run.
 
+Record run of the held-head mend
+--------------------------------
+
+A first record run on a clean clone of commit 6e0f141 (``make signoff THREADS=8 SIGNOFF_FLAGS=--record``, from 14:02) passed S14 and SE7, and the top's run then failed gatesim in 12 of 24 runs. Every bench entry of the synthesized top failed from random register values of seed 2, two cycles in:
+
+.. code-block:: text
+
+   fail synth/test=registers,seed=11: fails from seed2: %Error: tso_send_slots.sv:255: Assertion failed in
+   tso_tb.dut.u_u_slice0.u_reorder.u_send_slots: 'assert' failed.
+
+The assertion checks armed at the first cycle of reset, and the reset pipeline in front of the slices (the two synchronizer stages, the request and core registers and slice_reset_n) also starts at random. It could give the slice a one-cycle reset and release it with a random ``done_taken`` before the real reset arrived. The same RTL had passed gatesim at 78a6885, where the random values fell otherwise. The run was stopped at 15:49, while the top's run was still in its DRC, before the ECO top's run. Commit 039e91b arms the checks once the reset has been low at eight edges in a row, more than the five random stages in front of the slices. The change is simulation-only, and the gatesim check alone (``signoff run signoff/tso_top.toml --only gatesim``) then passed all 24 runs on the netlists of the working build.
+
+A clean clone of 039e91b was then made in a new, empty build folder, and ``make signoff THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`` ran in it from 15:49. The sign-off command ran with twelve jobs in place of eight, to finish in the session, and the layouts stayed at eight threads. It rebuilt both levels and the ECO rounds in 10 minutes, and renewed all four rows of ``runs/signoff.csv``.
+
+=====================  ==========  ===========================
+Configuration          Layout      Verdict
+=====================  ==========  ===========================
+tso_slice              S14         SIGNOFF PASS, 28 checks
+tso_slice_eco          SE7         SIGNOFF PASS, 29 checks
+tso_top                T20         SIGNOFF PASS, 29 checks
+tso_top_eco            TE9         SIGNOFF PASS, 30 checks
+=====================  ==========  ===========================
+
+All 26 steps of ``build/signoff/summary.txt`` passed, each project check with its bad input. The command ended at 17:45, after 1 h 56 min. Excerpts of the four runs are in ``runs/signoff/`` and the step results in ``runs/signoff/record_summary.txt``.
+
+Figures of the record run, per mode and corner (slack in ps; flat timing is the top with four copies of its revision's slice):
+
+=============================  ==========================  ==========================  ==========================  ==========================
+Figure                         tso_slice (S14)             tso_top (T20)               tso_slice_eco (SE7)         tso_top_eco (TE9)
+=============================  ==========================  ==========================  ==========================  ==========================
+period                         941.176                     941.176                     909.091                     909.091
+setup func SS / TT / FF        +59.0 / +163.0 / +213.9     +71.9 / +183.5 / +237.0     +26.9 / +149.0 / +199.4     +39.8 / +167.5 / +220.9
+setup shift, capture SS        +4139.7                     +4583.6                     +4141.0                     +4583.6
+hold func SS / TT / FF         +27.8 / +15.4 / +4.3        +16.0 / +14.1 / +6.6        +23.9 / +15.4 / +4.3        +12.4 / +16.0 / +9.4
+hold shift, capture SS/TT/FF   +27.8 / +15.4 / +4.3        +16.8 / +13.5 / +6.6        +23.9 / +15.4 / +4.3        +13.2 / +15.5 / +9.4
+flat setup SS, hold FF         not applicable              +58.8, +4.3                 not applicable              +26.7, +4.3
+clock slew TT                  33.4                        34.9                        33.4                        34.9
+power (mW)                     94.1                        419.6 in all                96.5                        430.6 in all
+static IR drop, worse rail     0.84%                       0.49%                       0.87%                       0.51%
+bench a slice                  272.0 Gb/s, 7 cycles        272.0 Gb/s, 7 cycles        281.6 Gb/s, 7 cycles        281.6 Gb/s, 7 cycles
+instances changed, SLVT        none, 0%                    none, 0%                    36 (0.09%), 0.1%            93 (0.16%), 0%
+router, DRC violations         0, 0                        0, 0                        0, 0                        0, 0
+=============================  ==========================  ==========================  ==========================  ==========================
+
+The slice's layouts are those of S13 and SE6, figure for figure, since the slice's netlist did not change. The top's final DEF equals that of the same commit's layout in the working build. The top's clock tree came out about 80 ps earlier than in T19 at the slices' pins and about 95 ps earlier at the top's registers, and the worst setup path of T20, from ``g_port[0].u_admission.checked[3]`` to ``g_engine[1].u_input.main_beat[151]``, has +71.9 ps (+12.8 ps in T19). Its worst hold path at FF runs from ``g_port[3].u_admission.return_pipe[2][14]`` to the scan input of ``u_send_table.send_id[6]`` (+6.6 ps). The boundary comparison of T20's 40 worst paths into and out of the slices gave flat minus hierarchical -15.2 ps on average, -37.7 ps at the least and +3.1 ps at the most. Placed standard cells: 33,496 in the slice and 44,968 in the top (178,952 in the whole design) besides 4,817 and 13,024 taps. Clock network power was not taken from this run.
+
 Not run
 -------
 
