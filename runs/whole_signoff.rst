@@ -251,7 +251,7 @@ The worst setup path of T19 runs from ``g_engine[3].u_input.beat_valid`` to ``g_
 Record run of the held-head mend
 --------------------------------
 
-A first record run on a clean clone of commit 6e0f141 (``make signoff THREADS=8 SIGNOFF_FLAGS=--record``, from 14:02) passed S14 and SE7, and the top's run then failed gatesim in 12 of 24 runs. Every bench entry of the synthesized top failed from random register values of seed 2, two cycles in:
+A record run on commit 43295e0 was stopped after its layouts, when its CI run showed two surviving mutants in the new logic (run record Surviving mutants). A second record run on a clean clone of commit 6e0f141 (``make signoff THREADS=8 SIGNOFF_FLAGS=--record``, from 14:02) passed S14 and SE7, and the top's run then failed gatesim in 12 of 24 runs. Every bench entry of the synthesized top failed from random register values of seed 2, two cycles in:
 
 .. code-block:: text
 
