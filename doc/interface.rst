@@ -128,7 +128,7 @@ The payload buffer of a port holds 64 stripes of 8 beats. A waiting segment of L
 
 The engines must keep the disorder of each port within the window: at most TRACKER_ENTRIES - 1 segments and at most 56 stripes may be taken by segments other than the expected one. A segment takes its share from the moment an engine offers its head, including a head that waits at the crossbar, until its last beat has been read, so two engines that each offer a segment that would fit alone must count both. Only the expected segment itself is exempt. A faulty segment counts until the slice drops it, even when it carries the expected key, and a segment that is kept for a range drop counts until that drop. The unit holds one entry and 8 stripes for the expected segment, so the expected segment is always admitted when it arrives.
 
-Before a segment's first beat is taken, the crossbar checks it against the window of its port, from credit counts kept in tso_top. The expected segment is admitted when one entry and its stripes are free. Any other segment is admitted only when, after taking it, one entry and 8 stripes remain free. A segment that is not admitted is refused and waits in its engine's input register until it is admitted or dropped as late (see Admission and drops), so a refused segment holds no slice input and other engines' segments for that port go on. Because ``tready`` comes from a register, the engine input takes the refused head and at most one more beat of it before ``tready`` falls, and takes no further beat of that engine until the segment is admitted. Each refusal sets STATUS.window_overrun of the port. The crossbar's copy of the expected key can lag the slice by up to four cycles, so a segment that has just become expected can be refused for those cycles, and a copy of a segment that has just been released can take the reserve for a few cycles until the slice drops it.
+Before a segment's first beat is taken, the crossbar checks it against the window of its port, from credit counts kept in tso_top. The expected segment is admitted when one entry and its stripes are free. Any other segment is admitted only when, after taking it, one entry and 8 stripes remain free. A segment that is not admitted is refused and waits in its engine's input register until it is admitted or dropped as late (see Admission and drops), so a refused segment holds no slice input and other engines' segments for that port go on. Because ``tready`` comes from a register, the engine input takes the refused head and at most one more beat of it before ``tready`` falls, and takes no further beat of that engine until the segment is admitted or dropped as late. Each refusal sets STATUS.window_overrun of the port. The crossbar's copy of the expected key can lag the slice by up to four cycles, so a segment that has just become expected can be refused for those cycles, and a copy of a segment that has just been released can take the reserve for a few cycles until the slice drops it.
 
 Admission and drops
 ~~~~~~~~~~~~~~~~~~~
@@ -145,7 +145,7 @@ a segment with the same send and index is waiting or being read                 
 
 When a segment meets more than one case, it is dropped once, as late before range before duplicate. A dropped segment returns its entry and stripes at once. A copy of a released segment of the current send is late, also while the original is still being read.
 
-For the heads of a retired send, the retired state ends at the edge that transfers its completion on ``m_cpl``. Every head is judged by the edge at which it is transferred at the engine port. A head transferred before that edge is late, whatever holds it in the top (a disabled port, another engine's segment on the port's input or a window refusal), and a head transferred at that edge or later is taken as a segment of the next use of the send id. A head that still waits in its engine input at that edge is marked there and is never offered to the crossbar. Once it is at the front of its engine input it is dropped as late with the rest of its segment up to ``tlast``, also while its port is disabled. Such drops are made one head a cycle and set STATUS.late and DROPS_N of the port that the head names, as a drop in the slice does.
+For the heads of a retired send, the retired state ends at the edge that transfers its completion on ``m_cpl``. Every head is judged by the edge at which it is transferred at the engine port. A head transferred before that edge is late, whatever holds it in the top (a disabled port, another engine's segment on the port's input or a window refusal), and a head transferred at that edge or later is taken as a segment of the next use of the send id. A head that still waits in its engine input at that edge is marked there and is never offered to the crossbar. Once it is at the front of its engine input it is dropped as late with the rest of its segment up to ``tlast``, also while its port is disabled. Such drops are made one head a cycle and set STATUS.late and DROPS_N of the port that the head names. Their length is not checked, so they never set STATUS.length_error.
 
 A segment for a send id that has not been posted yet is admitted and waits, and when its index turns out below the count it is released in its send. A segment whose index is at or above its send's count, and whose send is neither current nor prefetched when it arrives (not yet posted, or posted and not yet fetched), is admitted and waits, holding its entry and stripes. When its send's last segment has been released, it is dropped as range and counted in DROPS_N, and its entry and stripes are returned. Such kept segments are dropped one a cycle, each once all its beats have arrived, in cycles in which no segment head reaches the slice, the read-out is between segments and the expected segment is not waiting. After a release that leaves the port with nothing to read, the drop follows within a few cycles. While the port's later segments are read without a break, it waits for the first such cycle, which can come after the send's completion.
 
@@ -153,7 +153,7 @@ A completion stall stops the fetch of the port's next send (see Completion), so 
 
 Segments of a send that has completed are forbidden. A copy whose head is transferred at the engine port at or after the edge that transfers its send's completion is taken as a segment of the next use of its id. It is released in that use if the use's count is above its index. Otherwise it is dropped as range, at admission when that use is current or prefetched and after the use's last segment has been released when it is not. While the id is not posted again, the copy waits in the tracker.
 
-A segment whose ``tlast`` does not come on beat ceil(frame_len / 32) sets STATUS.length_error. Beats after that beat are discarded. A segment that ends early is released with the beats that it had. The length rule also applies to a dropped segment, so a drop and a length error can be reported for one segment. The MAC stream carries the last beat's ``tkeep`` as the engine gave it and all 32 bits on every other beat.
+A segment whose ``tlast`` does not come on beat ceil(frame_len / 32) sets STATUS.length_error. Beats after that beat are discarded. A segment that ends early is released with the beats that it had. The length rule also applies to a segment that the slice drops, so a drop and a length error can be reported for one segment. The MAC stream carries the last beat's ``tkeep`` as the engine gave it and all 32 bits on every other beat.
 
 Latency
 ~~~~~~~
