@@ -2249,7 +2249,9 @@ module tso_tb;
 
   // Twenty segments beyond the count wait in entries 0 to 19 before their send is posted, so that the
   // drops after its last release come one a cycle. A full buffer before them hands them stripes from
-  // all over the buffer, and one after them shows any stripe that came back wrong.
+  // all over the buffer. A full buffer takes 56 of the 64 stripes, so two after them take every stripe
+  // of the free list, and a stripe that came back wrong, even among the last ones returned, is handed
+  // out twice or not at all.
   task automatic range_many(int port);
     tso_send send;
     tso_segment strays[$];
@@ -2276,6 +2278,7 @@ module tso_tb;
     model.event_must(port, STATUS_RANGE);
     check_register(REG_DROPS + 4 * port);
     check_register(REG_STATUS);
+    fill_buffer(port, feed_conns[port][3]);
     fill_buffer(port, feed_conns[port][3]);
   endtask
 
