@@ -561,7 +561,7 @@ Every run that reached a saved stage and decided something is listed here, newes
    * - S14
      - tso_slice
      - 039e91b (slice unchanged from ce78136 but for the assertion checks' arming); same settings as S13
-     - GDS; whole sign-off (``--record``): PASS, 28 checks; the same layout as S13
+     - GDS; whole sign-off (``--record``): PASS, 28 checks; the same layout as S13; rebuilt equal in the record run of 69ac3f4 (bench changed), PASS, 28 checks, mutants 29 of 30
      - +59.0
      - 0
      - +4.3
@@ -573,7 +573,7 @@ Every run that reached a saved stage and decided something is listed here, newes
    * - SE7
      - tso_slice
      - ECO revision at 909.091 ps on S14
-     - GDS; whole sign-off (``--record``): PASS, 29 checks
+     - GDS; whole sign-off (``--record``): PASS, 29 checks; again in the record run of 69ac3f4 with the same figures, PASS, 29 checks, mutants 29 of 30
      - +26.9
      - 0
      - +4.3
@@ -597,7 +597,7 @@ Every run that reached a saved stage and decided something is listed here, newes
    * - T20
      - tso_top
      - 039e91b, on the views of S14; the same layout as the working build of 3d63a46 (equal final DEF)
-     - GDS; whole sign-off (``--record``): PASS, 29 checks
+     - GDS; whole sign-off (``--record``): PASS, 29 checks; rebuilt equal in the record run of 69ac3f4 (bench changed), PASS, 29 checks
      - +71.9
      - 0
      - +6.6
@@ -609,7 +609,7 @@ Every run that reached a saved stage and decided something is listed here, newes
    * - TE9
      - tso_top
      - ECO revision at 909.091 ps on T20 with the views of SE7
-     - GDS; whole sign-off (``--record``): SIGNOFF PASS, 30 checks
+     - GDS; whole sign-off (``--record``): SIGNOFF PASS, 30 checks; again in the record run of 69ac3f4 with the same figures, PASS, 30 checks
      - +39.8
      - 0
      - +9.4

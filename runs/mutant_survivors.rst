@@ -63,3 +63,22 @@ After the mend of held heads
 ----------------------------
 
 The top's new late marks and tso_late_discard changed the top's draw. The first function check of the mend (``signoff run --only lock,design,bench,coverage,mutants`` on tso_top) caught 26 of 30 and 18 of 20 with ``held_copies`` giving every copy on engines 1 and 2 (on commit 43295e0, in its CI run), and two survivors lay in the new logic: 6 (the discard's ``!beat_last`` stuck at 1, which would drop every later segment of the engine) and 10 (engine 0's late mark with ``beat_valid`` inverted). Both could only show on engine 0. With each port's cases started at another engine, both are caught, and the check on commit 6e0f141 catches 28 of 30 and 18 of 20 (93.3% and 90%), with survivors 4, 21, 90 and 92, and the record runs of T20 and TE9 on commit 039e91b gave the same. Survivor 21 inverts the reset of the carry's ``forward_valid`` in u_slice1, the same kind of change as top 20 above, and was not built by hand. The slice's RTL did not change, and its check gave the survivors 7, 25 and 94 as before (CI run of commit 43295e0).
+
+
+Slice survivor 25
+-----------------
+
+The mutation check's mutated netlist (``mutated.v`` in its output folder) applies mutant 25 to tracker entry 18, not to an entry from 20 up as guessed above. A debug monitor on a copy of the bench, outside the repository, printed every drop of a kept segment in slice 0 during ``send_reuse`` (seed 8) on the unmutated RTL: in ``range_many`` entry 18 gives back stripe 35 as its first and last stripe, so the mutant returns the chain from stripe 3 to stripe 35. By the allocator's RTL, stripe 3 is then already on the free list, so the list runs from its tail back into its own middle, and stripe 35 and every stripe returned after it drop out of it. Sixty-two distinct stripes lie ahead of that loop, and the one full buffer that followed the drops takes 56, so no stripe was handed out twice and every test passed.
+
+``range_many`` now gives two full buffers after the drops (commit 69ac3f4), which take 112 stripes from the list. On the mutant the entry fails (``MAC 0: port 0 send 1042 index 6 beat 48 byte 1536 (payload): 14, expected e4``, and on port 1 as well), and it passes on the frozen RTL. ``signoff run --only lock,design,bench,coverage,mutants`` on commit 69ac3f4 gave, on the same draws:
+
+=================  ====================  ====================
+Draw               Before                After
+=================  ====================  ====================
+slice, all         28 of 30 (93.3%)      29 of 30 (96.7%)
+slice, control     19 of 20 (95%)        19 of 20 (95%)
+top, all           28 of 30 (93.3%)      28 of 30 (93.3%)
+top, control       18 of 20 (90%)        18 of 20 (90%)
+=================  ====================  ====================
+
+The slice's survivors are 7 and 94, and the top's 4, 21, 90 and 92. Coverage is unchanged (slice 100% of lines and 99.35% of branches, top 100% and 99.46%).

@@ -15,7 +15,7 @@ The slice's state-access outputs were also signed off with a quarter of the peri
 Tests
 -----
 
-The bench test ``send_reuse`` runs after ``posts`` in the eighth bench entry, because the sign-off command takes at most twelve runs. On every port it gives the three cases above, then twenty range segments of one send before its post (entries 0 to 19, dropped one a cycle after the send's last release), between two passes that fill every stripe of the port with 56-beat segments, and copies of five sends that wait for their completions, which reach every place of the list of retired sends. The last two cases were added for four mutants that survived the mutation check in the new logic: a wrong place of the list read at a compare, the scrubbed chain's first stripe with entry 31 selected or with bit 5 lost, and two entries selected at once by the drain. Without them the slice's check caught 25 of 30 (83.3%, under the bar of 85%). With the twenty range segments and one fill after them it caught 28 of 30, and the bit-5 mutant still lived, because the kept segments had taken stripes below 32 only. A hand-built copy of that mutant showed it (every scrubbed stripe at most 22). The fill before them hands out stripes above 31, and the copy then fails with ``MAC 0: port 0 send 815 index 2 beat 0 byte 0 (payload): 09, expected 70``. On the RTL of release 1.1 the test fails, for example ``read of DROPS_0 gives 00000000, expected 00000001`` after case A, and the kept segment leaves as segment 5 of the next use.
+The bench test ``send_reuse`` runs after ``posts`` in the eighth bench entry, because the sign-off command takes at most twelve runs. On every port it gives the three cases above, then twenty range segments of one send before its post (entries 0 to 19, dropped one a cycle after the send's last release), after one pass and before two that fill the port's window with 56-beat segments (56 of its 64 stripes a pass, so that the two after the drops hand out every stripe of the free list again), and copies of five sends that wait for their completions, which reach every place of the list of retired sends. The last two cases were added for four mutants that survived the mutation check in the new logic: a wrong place of the list read at a compare, the scrubbed chain's first stripe with entry 31 selected or with bit 5 lost, and two entries selected at once by the drain. Without them the slice's check caught 25 of 30 (83.3%, under the bar of 85%). With the twenty range segments and one fill after them it caught 28 of 30, and the bit-5 mutant still lived, because the kept segments had taken stripes below 32 only. A hand-built copy of that mutant showed it (every scrubbed stripe at most 22). The fill before them hands out stripes above 31, and the copy then fails with ``MAC 0: port 0 send 815 index 2 beat 0 byte 0 (payload): 09, expected 70``. The check's own bit-5 mutant, which lies in entry 18, still lived with one pass after the drops and is caught with two (run record Surviving mutants, section Slice survivor 25). On the RTL of release 1.1 the test fails, for example ``read of DROPS_0 gives 00000000, expected 00000001`` after case A, and the kept segment leaves as segment 5 of the next use.
 
 Layout
 ------

@@ -299,3 +299,20 @@ Not run
 
 - A CI run (``.ci/run``) beside the release run, which would have shared its memory; CI runs on each landing.
 - The boundary comparison on the ECO revision: ``make flat-boundary`` compares the base revision only.
+
+
+Record run of the two-pass stripe test
+--------------------------------------
+
+Commit 69ac3f4 changes the bench alone: ``range_many`` in ``send_reuse`` gives two full buffers after the drops of its kept segments, for slice mutant 25 (run record Surviving mutants, section Slice survivor 25). A clean clone of 69ac3f4 in a new, empty build folder ran ``make signoff THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`` from 20:51 to 22:35 (1 h 44 min). The layouts and ECO rounds were rebuilt by 20:59. The final DEFs of both base levels equal, byte for byte, those of the working build from which T20 was recorded, and the run wrote ``runs/signoff.csv`` unchanged, so the layouts are S14, T20, SE7 and TE9 again.
+
+=====================  ==========  ===========================
+Configuration          Layout      Verdict
+=====================  ==========  ===========================
+tso_slice              S14         SIGNOFF PASS, 28 checks
+tso_slice_eco          SE7         SIGNOFF PASS, 29 checks
+tso_top                T20         SIGNOFF PASS, 29 checks
+tso_top_eco            TE9         SIGNOFF PASS, 30 checks
+=====================  ==========  ===========================
+
+All 26 steps of ``build/signoff/summary.txt`` passed. The excerpts of the two top runs are the same as the first record's, line for line. Those of the two slice runs differ only in the mutation check, which now catches 29 of 30 mutants of the full draw (96.7%, 93.3% before) and 19 of 20 of the control draw (95%), with survivors 7 and 94. Coverage stays at 100% of lines and 99.35% of branches in the slice (308 of 310), and 100% and 99.46% in the top (555 of 558).
